@@ -68,3 +68,9 @@ output_ns = [0.0, 8.2]
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 26.66
+
+# Frozen outline: the L at 53% starting utilization on the RTL at freeze,
+# 2,396.16 by 1,496.88 um with a 798.72 by 748.44 um notch (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 3586764
