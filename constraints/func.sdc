@@ -51,7 +51,9 @@ set_output_delay {*}$core_arrival -max 3.75 [get_ports {llr_data* llr_valid llr_
 set_output_delay {*}$core_arrival -min 0.0 [get_ports {llr_data* llr_valid llr_last}]
 
 # AHB-Lite
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+# hresetn is released synchronously to hclk and taken by the AHB flops
+# without a synchronizer, so it is timed with the other inputs.
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hrdata* hreadyout hresp irq}]
 set ahb_arrival [at_mean_arrival hclk]
 set_input_delay {*}$ahb_arrival -max 8.2 $ahb_inputs
@@ -72,15 +74,11 @@ set_max_delay 6.0 -ignore_clock_latency -to [get_ports scan_out*]
 # The output is not read in this mode, so it has no hold requirement.
 set_false_path -hold -to [get_ports scan_out*]
 
-# Asynchronous resets
+# Asynchronous reset
 # rst_n is asserted at any time and released through a reset synchronizer in each domain.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 # A synchronizer resolves the release, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted at any time and released through the AHB reset synchronizer.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports hresetn]
-# A synchronizer resolves the release, so no hold check applies.
-set_false_path -hold -from [get_ports hresetn]
 
 # Lane and core crossings
 # Gray pointers, the time base, FIFO words and lane settings pass 2-flop synchronizers or are qualified by them.

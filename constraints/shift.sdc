@@ -26,22 +26,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# Tester pins, a quarter of the shift period each way, from the mean arrival
-# of test_clk at the registers. The tester strobes outputs late in the
-# cycle, so an output may change up to 2 ns before that arrival.
+# Tester pins
+# The tester drives every input, both resets among them, from 0 to 10 ns
+# after the rising edge of test_clk, and strobes every output 10 ns before
+# the next rising edge with 2 ns of hold. Counted from the mean arrival at
+# the registers, as the functional budgets are.
 set test_arrival [at_mean_arrival test_clk]
-set test_inputs [get_ports {scan_in* lane_data* hsel haddr* htrans* hwrite hsize* hwdata* hready llr_ready}]
+set test_inputs [get_ports {scan_in* lane_data* hsel haddr* htrans* hwrite hsize* hwdata* hready llr_ready rst_n hresetn}]
 set_input_delay {*}$test_arrival -max 10.0 $test_inputs
 set_input_delay {*}$test_arrival -min 0.0 $test_inputs
 set_output_delay {*}$test_arrival -max 10.0 [all_outputs]
-set_output_delay {*}$test_arrival -min -2.0 [all_outputs]
-
-# Asynchronous resets
-# rst_n reaches the flops directly while the synchronizers are bypassed, and is held inactive during shift.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
-# The tester releases the reset long before the next shift edge, so no hold check applies.
-set_false_path -hold -from [get_ports rst_n]
-# hresetn reaches the AHB flops directly while the synchronizer is bypassed.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports hresetn]
-# The tester releases the reset long before the next shift edge, so no hold check applies.
-set_false_path -hold -from [get_ports hresetn]
+set_output_delay {*}$test_arrival -min 8.0 [all_outputs]

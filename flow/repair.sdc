@@ -21,13 +21,17 @@ set_clock_groups -physically_exclusive -group [get_clocks test_clk] \
 
 # Tester pins, as in mode shift, added to the functional budgets
 set test_arrival [at_mean_arrival test_clk]
-set test_inputs [get_ports {scan_in* lane_data* hsel haddr* htrans* hwrite hsize* hwdata* hready llr_ready}]
+set test_inputs [get_ports {scan_in* lane_data* hsel haddr* htrans* hwrite hsize* hwdata* hready llr_ready rst_n hresetn}]
 set_input_delay {*}$test_arrival -max 10.0 -add_delay $test_inputs
 set_input_delay {*}$test_arrival -min 0.0 -add_delay $test_inputs
 set_output_delay {*}$test_arrival -max 10.0 -add_delay [all_outputs]
-set_output_delay {*}$test_arrival -min 0.0 -add_delay [all_outputs]
+set_output_delay {*}$test_arrival -min 8.0 -add_delay [all_outputs]
 
 # Exceptions of the merged modes
+# rst_n is a tester input in mode shift. The functional bound from it is
+# taken off, which leaves its single net to the reset synchronizers untimed
+# here; sign-off times it in mode func.
+unset_path_exceptions -from [get_ports rst_n]
 # A chain changes domain only through a lockup latch, and only test_clk
 # shifts it; the functional clocks never launch there.
 set_false_path -from [get_clocks {clk_core lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk}] \
