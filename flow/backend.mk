@@ -9,13 +9,13 @@ CORNERS := slow fast
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-.PHONY: scan cts global-route route finish views eco backend-checks backend-cases signoff power-sources
+.PHONY: scan cts global-route route finish layout eco backend-checks backend-cases signoff power-sources port-table
 
 scan: $(BUILD)/4_scan.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/6_final.odb
-views: $(BUILD)/6_final.gds $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).lib)
+layout: $(BUILD)/6_final.gds
 eco: $(BUILD)/7_final.gds
 
 # Stages
@@ -48,11 +48,6 @@ $(BUILD)/%_final.gds: $(BUILD)/%_final.odb scripts/stream_gds.py
 	  | tee $(LOGS)/$*_gds.log | grep -E "^stream_gds:"
 	@test -f $@
 
-# One session a corner, so that each view holds only its own corner's delays
-$(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb flow/timing_model.tcl
-	MODEL_CORNER=$* $(BACKEND_OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/6_model_$*.log | grep -E "^timing_model:|ERROR"
-	@test -f $@
-
 # A timing ECO on the finished layout, run when sign-off misses setup or
 # hold. It reads sign-off's parasitics when they exist, and its views are
 # named 7_final.
@@ -71,7 +66,7 @@ backend-checks: $(BUILD)/6_final.gds
 	for corner in $(CORNERS); do \
 	  spef=$(SIGNOFF_OUT)/parasitics/$$([ $$corner = slow ] && echo $(SIGNOFF_CORNER_slow) || echo $(SIGNOFF_CORNER_fast)).spef; \
 	  for check in clock_tree gray_buses; do \
-	    CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$$spef \
+	    CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$$spef CHECK_REPORT=$(REPORTS)/$${check}_$$corner.txt \
 	      $(BACKEND_OPENROAD) scripts/check_$$check.tcl > $(LOGS)/check_$${check}_$$corner.log 2>&1 || status=1; \
 	    grep -E "^check_$$check:|Error" $(LOGS)/check_$${check}_$$corner.log; \
 	  done; \
@@ -90,20 +85,35 @@ backend-cases: $(BUILD)/6_final.gds
 	  $(BACKEND_OPENROAD) scripts/check_clock_tree.tcl; \
 	fails env CHECK_CORNER=fast CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_spread_limit.tcl \
 	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
+	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_renamed.tcl \
+	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
+	grep -q "not found" $(LOGS)/case.log || { echo "case gray_bus_renamed failed for another reason"; exit 1; }; \
+	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_missing_spef.tcl \
+	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
+	fails env CHECK_CORNER=fast CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_unconstrained.tcl \
+	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
 	fails klayout -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/6_final.gds -rd case=tests/cases/gds_topmetal2_straps.py; \
 	$(PYTHON) tests/cases/scan_cut_chain.py $(BUILD)/6_final.v $(BUILD)/scan_cut_chain.v; \
 	fails $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_cut_chain.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_cut_chain; \
 	echo "backend-cases: every check failed its bad case"
 
-# Sign-off from a clean build: every stage, the views, sign-off in both
-# modes at both corners, then the own checks
+# Sign-off from a clean build: every stage to GDS, sign-off in both modes
+# at both corners, each own check on its own so that one failure hides no
+# other, then the hand-off views
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory layout
 	@status=0; \
 	signoff run signoff/carabid_pcr.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory backend-checks check-floorplan || status=1; \
+	for check in backend-checks backend-cases check-floorplan views views-cases; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
 	exit $$status
+
+# Pin positions for the integration notes, from the final layout
+port-table: $(BUILD)/6_final.odb scripts/port_table.tcl
+	LAYOUT_DB=$< PORT_TABLE=doc/port_positions.rst $(BACKEND_OPENROAD) scripts/port_table.tcl 2>&1 \
+	  | grep -E "^port_table:|Error"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1,
 # written as sign-off's [power] sources
@@ -111,3 +121,5 @@ FEED_PITCH_UM ?= 100
 power-sources: $(BUILD)/6_final.odb
 	CHECK_DB=$< FEED_PITCH_UM=$(FEED_PITCH_UM) FEED_FILE=$(REPORTS)/power_sources.toml \
 	  $(BACKEND_OPENROAD) scripts/power_sources.tcl 2>&1 | grep -E "^power_sources:|ERROR"
+
+-include flow/views.mk
