@@ -130,7 +130,8 @@ picture: $(BUILD)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.hash $(BUILD)/abc.constr \
-	  $(REPORTS) $(LOGS) $(BUILD)/signoff_early $(BUILD)/depth*
+	  $(REPORTS) $(LOGS) $(BUILD)/signoff_early $(BUILD)/depth* \
+	  $(BUILD)/views $(BUILD)/views_cases $(BUILD)/timing_model_*.sdc
 
 FORCE:
 

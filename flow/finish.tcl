@@ -20,15 +20,6 @@ write_def $stem.def
 write_verilog $stem.v
 puts "finish: written $stem.odb, .def and .v"
 
-# Copy the constraints of both modes beside the layout
-foreach mode {func shift} {
-  file copy -force constraints/$mode.sdc ${stem}_$mode.sdc
-}
-
-# Write the abstract for the chip, with the notch left free
-write_abstract_lef -bloat_occupied_layers $stem.lef
-puts "finish: written $stem.lef"
-
 # Extract nominal parasitics with the kit's rules for the hand-off
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
