@@ -190,19 +190,35 @@ proc lane_bits {lane} {
   return [concat [lrange $data 0 15] lane_clk$lane [lrange $data 16 31]]
 }
 
-# Lanes 0 and 1 on the notch's east face, lane 0 to the north
-set face_low [expr {$notch_y + $my}]
-set face_high [expr {$height - $my}]
-set face_middle [expr {($face_low + $face_high) / 2.0}]
-spread_pins [lane_bits 0] $pin_layer_horizontal $notch_x $face_middle $notch_x $face_high east
-spread_pins [lane_bits 1] $pin_layer_horizontal $notch_x $face_low $notch_x $face_middle east
+# Put a lane's pins in one group centred on its clock pin, at a pitch of
+# whole routing tracks, so that its receiver and tree stay compact
+proc group_lane_pins {lane layer pitch track x y face} {
+  set bits [lane_bits $lane]
+  set half [expr {[llength $bits] * $pitch / 2.0}]
+  if {$face eq "east"} {
+    set y [expr {round($y / $track) * $track}]
+    spread_pins $bits $layer $x [expr {$y - $half}] $x [expr {$y + $half}] east
+  } else {
+    set x [expr {round($x / $track) * $track}]
+    spread_pins $bits $layer [expr {$x - $half}] $y [expr {$x + $half}] $y south
+  }
+}
 
-# Lanes 2 and 3 on the notch's south face, lane 3 to the west
+# Lanes 0 and 1 on the notch's east face, lane 1 nearer the inner corner
+set face_low [expr {$notch_y + $my}]
+set face_length [expr {$height - $my - $face_low}]
+group_lane_pins 0 $pin_layer_horizontal $lane_pin_pitch_y 0.42 $notch_x \
+  [expr {$face_low + 0.72 * $face_length}] east
+group_lane_pins 1 $pin_layer_horizontal $lane_pin_pitch_y 0.42 $notch_x \
+  [expr {$face_low + 0.25 * $face_length}] east
+
+# Lanes 2 and 3 on the notch's south face, lane 2 nearer the inner corner
 set face_low $mx
-set face_high [expr {$notch_x - $mx}]
-set face_middle [expr {($face_low + $face_high) / 2.0}]
-spread_pins [lane_bits 3] $pin_layer_vertical $face_low $notch_y $face_middle $notch_y south
-spread_pins [lane_bits 2] $pin_layer_vertical $face_middle $notch_y $face_high $notch_y south
+set face_length [expr {$notch_x - $mx - $face_low}]
+group_lane_pins 2 $pin_layer_vertical $lane_pin_pitch_x 0.48 \
+  [expr {$face_low + 0.72 * $face_length}] $notch_y south
+group_lane_pins 3 $pin_layer_vertical $lane_pin_pitch_x 0.48 \
+  [expr {$face_low + 0.25 * $face_length}] $notch_y south
 
 # LLR link on the east edge, between the two RAM pairs
 set link_low [expr {$bottom + 2 * $h + $c + $macro_halo}]

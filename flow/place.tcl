@@ -95,6 +95,81 @@ foreach sram [$block getInsts] {
 }
 puts "place: $captured capture registers fixed under their read pins"
 
+# Place each lane's flops as one cluster beside the lane's pins, so that
+# the lane's tree stays within a few hundred microns of its clock pin. The
+# flops take every other site, which leaves room for their logic; the
+# receiver's input stage goes nearest the pins, then the FIFO storage with
+# the words of each bit together, then the rest.
+set dbu [$block getDefUnits]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set gap [expr {round($lane_cluster_gap * $dbu)}]
+foreach lane {0 1 2 3} {
+  set pin_box [[lindex [[$block findBTerm lane_clk$lane] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set on_east_face [expr {[$pin_box dx] > [$pin_box dy]}]
+
+  # Collect the lane's flops from its clock mux, sorted as above
+  set mux [$block findInst u_clk_mux_lane$lane.u_cell]
+  if {$mux eq "NULL"} { error "place: no clock mux for lane $lane" }
+  set flops {}
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match "u_lane_rx$lane.word*" $name]} {
+      lappend flops [list 0 0 0 $name $inst]
+    } elseif {[regexp {^u_fifo\d\.storage\\\[(\d+)\\\]\\\[(\d+)\\\]} $name -> word bit]} {
+      lappend flops [list 1 $bit $word $name $inst]
+    } else {
+      lappend flops [list 2 0 0 $name $inst]
+    }
+  }
+  set flops [lsort -index 3 $flops]
+  set flops [lsort -integer -index 2 $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  set flop_width [[[lindex $flops 0 4] getMaster] getWidth]
+
+  # Lay out the sites: depth away from the face, lateral along it, a row or
+  # a flop pitch a step
+  set lateral_count [expr {int($lane_cluster_width * $dbu / ($on_east_face ? $row_height : 2 * $flop_width))}]
+  set depth_count [expr {([llength $flops] + $lateral_count - 1) / $lateral_count}]
+  set sites {}
+  for {set depth 0} {$depth < $depth_count} {incr depth} {
+    for {set step 0} {$step < $lateral_count} {incr step} {
+      set lateral [expr {$step - ($lateral_count - 1) / 2.0}]
+      if {$on_east_face} {
+        set x [expr {$pin_x + $gap + (2 * $depth + $step % 2) * $flop_width}]
+        set y [expr {round($pin_y + $lateral * $row_height)}]
+      } else {
+        set x [expr {round($pin_x + (2 * $lateral + $depth % 2) * $flop_width)}]
+        set y [expr {$pin_y - $gap - $depth * $row_height}]
+      }
+      lappend sites [list $depth [expr {abs($lateral)}] $x $y]
+    }
+  }
+  set sites [lsort -real -index 1 $sites]
+  set sites [lsort -integer -index 0 $sites]
+  foreach flop $flops site $sites {
+    if {$flop eq ""} break
+    fix_in_row [lindex $flop 4] [lindex $site 2] [lindex $site 3]
+  }
+  set extent [expr {$depth_count * ($on_east_face ? 2 * $flop_width : $row_height) / double($dbu)}]
+  puts [format "place: lane %d, %d flops in %d sites along the face and %d away from it, %.0f um deep" \
+    $lane [llength $flops] $lateral_count $depth_count $extent]
+
+  # Hold the lane's clock mux at the clock pin, between the pins and the cluster
+  set mux_depth [expr {$gap - round(8.0 * $dbu)}]
+  if {$on_east_face} {
+    fix_in_row $mux [expr {$pin_x + $mux_depth}] $pin_y
+  } else {
+    fix_in_row $mux $pin_x [expr {$pin_y - $mux_depth}]
+  }
+  set fixed_cells [lrange $fixed_cells 0 end-1]
+}
+
 # Place globally, timing and routing driven. The global-route layer
 # adjustments are left to the routing stage, because the placer reads them
 # too and inflates cells on a flat block.

@@ -40,6 +40,9 @@ set macro_halo 10.0
 set sram_channel 60.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# Lane pin pitch, nine Metal3 and eight Metal2 tracks
+set lane_pin_pitch_y 3.78
+set lane_pin_pitch_x 3.84
 set signal_layers {Metal2 Metal5}
 set site CoreSite
 
@@ -52,6 +55,9 @@ set macro_strap_pitch 12.0
 
 # Placement
 set place_density 0.62
+# Lane clusters: distance from the pins, and width along the face
+set lane_cluster_gap 32.0
+set lane_cluster_width 340.0
 set setup_repair_tns 100
 
 # Global routing
