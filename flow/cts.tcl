@@ -48,7 +48,9 @@ proc split_clock_fanout {limit} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
       set name "clkbuf_split_${splits}_[string map {\\ {} [ _ ] _} [$net getName]]"
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      # Name the net apart from the buffer: a Verilog netlist with a wire and
+      # an instance of one name does not read back
+      set output [odb::dbNet_create $block ${name}_out]
       $output setSigType CLOCK
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source scripts/report_slack.tcl
+source scripts/path_classes.tcl
 load_design $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/repair.sdc
@@ -75,6 +76,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_slack_by_clock $reports/global_route_slack_before_repair.txt route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical_before_repair.txt
+report_path_classes $reports/global_route_path_classes_before_repair.txt
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_buffer_percent 20
@@ -88,6 +90,9 @@ puts "route: written $build/6_1_global_route.odb"
 estimate_parasitics -global_routing
 report_slack_by_clock $reports/global_route_slack.txt route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+report_path_classes $reports/global_route_path_classes.txt
+report_checks -path_delay max -group_path_count 3 -format full -fields {fanout cap slew} > $reports/global_route_paths.txt
+report_checks -path_delay min -group_path_count 3 -format full -fields {fanout cap slew} > $reports/global_route_hold_paths.txt
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} { exit }
 set worst [worst_slack -max]
 if {$worst < -1.0} {

@@ -17,9 +17,9 @@ flatten
 tee -q -o $reports/synth_units.txt select -list-mod $design/* %M
 
 # Map to generic logic
-synth -top $design -run :fine -extra-map +/choices/kogge-stone.v
+synth -top $design -run :fine -booth -extra-map +/choices/kogge-stone.v
 opt -purge
-synth -top $design -run fine:check
+synth -top $design -run fine:check -extra-map +/choices/kogge-stone.v
 renames -wire
 
 # Map registers and logic to the kit
