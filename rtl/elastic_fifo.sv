@@ -47,6 +47,7 @@ module elastic_fifo #(
   endfunction
 
   logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] head_entry;
 
   logic unit_rst_n;
 
@@ -241,8 +242,22 @@ module elastic_fifo #(
     end
   end
 
-  // Show the head entry, which the synchronized write pointer qualifies
-  assign rd_entry = storage[read_address];
+  // Hold the head entry in a register, loaded with the entry at the read
+  // address that the next cycle will have. A word is shown by the
+  // synchronized write pointer one cycle after it has settled, so the
+  // register already holds it when rd_empty falls. The crossing then ends at
+  // this register, and the read multiplexer is off the deskew stage's paths.
+  always_ff @(posedge rd_clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
+      head_entry <= '0;
+    end else if (read_take) begin
+      head_entry <= storage[read_next_address];
+    end else begin
+      head_entry <= storage[read_address];
+    end
+  end
+
+  assign rd_entry = head_entry;
 
   // Check the neighbours
   always_ff @(posedge wr_clk) begin

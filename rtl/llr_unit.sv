@@ -254,17 +254,22 @@ module llr_unit (
   logic        stage4_valid;
   logic [2:0]  stage4_beat;
   logic [22:0] stage4_weighted [2];
+  logic        stage4_first_larger;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage4_valid <= 1'b0;
       stage4_beat <= '0;
+      stage4_first_larger <= 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
         stage4_weighted[lane] <= '0;
       end
     end else begin
       stage4_valid <= stage3_valid;
       stage4_beat <= stage3_beat;
+      // Compare the counts here, beside the multiply, since the weight is
+      // never negative and keeps their order
+      stage4_first_larger <= stage3_count[0] >= stage3_count[1];
       for (int lane = 0; lane < 2; lane++) begin
         stage4_weighted[lane] <= 23'(stage3_count[lane]) * 23'(weight_q);
       end
@@ -280,7 +285,7 @@ module llr_unit (
   logic        last_beat_done;
 
   always_comb begin
-    if (stage4_weighted[0] >= stage4_weighted[1]) begin
+    if (stage4_first_larger) begin
       pair_maximum = stage4_weighted[0];
     end else begin
       pair_maximum = stage4_weighted[1];
