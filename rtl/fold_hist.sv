@@ -25,9 +25,13 @@ module fold_hist (
   logic [7:0] lane_bin [4];
   logic [3:0] lane_event;
 
-  // Add one unless the count is full
+  // Add one unless the count is full. OR the carry out back in rather than
+  // select the old value, because synthesis turns that select into an enable
+  // mux behind the adder on the write register.
   function automatic logic [31:0] saturating_increment(input logic [31:0] value);
-    return (&value) ? value : value + 32'd1;
+    logic [32:0] sum;
+    sum = {1'b0, value} + 33'd1;
+    return sum[31:0] | {32{sum[32]}};
   endfunction
 
   always_comb begin
@@ -47,7 +51,7 @@ module fold_hist (
   logic        clearing [2];
   logic [7:0]  clear_bin [2];
 
-  // Pipeline: read at issue, capture at stage 2, write at the end of stage 2
+  // Pipeline: read at issue, capture at stage 2, write from registers after stage 2
   logic        stage1_update [2];
   logic        stage1_read [2];
   logic        stage1_clear [2];
@@ -59,12 +63,12 @@ module fold_hist (
   logic        stage2_hit_last [2];
   logic        stage2_hit_older [2];
   logic [31:0] captured [2];
-  logic        last_write [2];
-  logic [7:0]  last_bin [2];
-  logic [31:0] last_value [2];
+  logic        previous_write [2];
+  logic [7:0]  previous_bin [2];
+  logic [31:0] previous_value [2];
   logic [31:0] older_value [2];
 
-  // Macro pins
+  // Macro pins, the write side from registers
   logic        write_enable [2];
   logic [7:0]  write_address [2];
   logic [31:0] write_data [2];
@@ -76,6 +80,8 @@ module fold_hist (
   logic        issue_read [2];
   logic        issue_clear [2];
   logic        issue_update [2];
+  logic        write_match [2];
+  logic        previous_match [2];
   logic [31:0] current_value [2];
   logic [31:0] next_value [2];
   logic [1:0]  arrivals [2];
@@ -101,9 +107,13 @@ module fold_hist (
         read_address[bank] = queue[bank][0];
       end
 
+      // Find stage 1's bin in the write registers and the write before them
+      write_match[bank] = write_enable[bank] && (write_address[bank] == stage1_bin[bank]);
+      previous_match[bank] = previous_write[bank] && (previous_bin[bank] == stage1_bin[bank]);
+
       // Take the newest value written after the macro read the bin
       if (stage2_hit_last[bank]) begin
-        current_value[bank] = last_value[bank];
+        current_value[bank] = write_data[bank];
       end else if (stage2_hit_older[bank]) begin
         current_value[bank] = older_value[bank];
       end else begin
@@ -114,19 +124,11 @@ module fold_hist (
       // newest value written after the macro read the bin. Selecting after
       // the adders keeps the forwarding compare off the carry chain.
       if (stage2_hit_last[bank]) begin
-        next_value[bank] = saturating_increment(last_value[bank]);
+        next_value[bank] = saturating_increment(write_data[bank]);
       end else if (stage2_hit_older[bank]) begin
         next_value[bank] = saturating_increment(older_value[bank]);
       end else begin
         next_value[bank] = saturating_increment(captured[bank]);
-      end
-
-      write_enable[bank] = stage2_update[bank] || stage2_clear[bank];
-      write_address[bank] = stage2_bin[bank];
-      if (stage2_clear[bank]) begin
-        write_data[bank] = '0;
-      end else begin
-        write_data[bank] = next_value[bank];
       end
 
       // Take arrivals in lane order while the queue has room after this cycle's issue
@@ -189,9 +191,12 @@ module fold_hist (
         stage2_bin[bank] <= '0;
         stage2_hit_last[bank] <= 1'b0;
         stage2_hit_older[bank] <= 1'b0;
-        last_write[bank] <= 1'b0;
-        last_bin[bank] <= '0;
-        last_value[bank] <= '0;
+        write_enable[bank] <= 1'b0;
+        write_address[bank] <= '0;
+        write_data[bank] <= '0;
+        previous_write[bank] <= 1'b0;
+        previous_bin[bank] <= '0;
+        previous_value[bank] <= '0;
         older_value[bank] <= '0;
       end
     end else begin
@@ -226,18 +231,34 @@ module fold_hist (
           stage1_bin[bank] <= read_address[bank];
         end
 
-        // Compare stage 1 with the writes that the macro read will miss
+        // Compare stage 1 with the writes that the macro read will miss. A
+        // read misses the three slots issued before it, because a write reaches
+        // the macro one cycle after stage 2 and a write at the read's own edge
+        // comes too late. The older two share one register, newest first.
         stage2_update[bank] <= stage1_update[bank];
         stage2_read[bank] <= stage1_read[bank];
         stage2_clear[bank] <= stage1_clear[bank];
         stage2_bin[bank] <= stage1_bin[bank];
         stage2_hit_last[bank] <= (stage2_update[bank] || stage2_clear[bank]) && (stage2_bin[bank] == stage1_bin[bank]);
-        stage2_hit_older[bank] <= last_write[bank] && (last_bin[bank] == stage1_bin[bank]);
+        stage2_hit_older[bank] <= write_match[bank] || previous_match[bank];
+        if (write_match[bank]) begin
+          older_value[bank] <= write_data[bank];
+        end else begin
+          older_value[bank] <= previous_value[bank];
+        end
 
-        last_write[bank] <= write_enable[bank];
-        last_bin[bank] <= write_address[bank];
-        last_value[bank] <= write_data[bank];
-        older_value[bank] <= last_value[bank];
+        // Register the write
+        write_enable[bank] <= stage2_update[bank] || stage2_clear[bank];
+        write_address[bank] <= stage2_bin[bank];
+        if (stage2_clear[bank]) begin
+          write_data[bank] <= '0;
+        end else begin
+          write_data[bank] <= next_value[bank];
+        end
+
+        previous_write[bank] <= write_enable[bank];
+        previous_bin[bank] <= write_address[bank];
+        previous_value[bank] <= write_data[bank];
       end
     end
   end

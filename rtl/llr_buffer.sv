@@ -25,6 +25,8 @@ module llr_buffer (
   logic [9:0]  fetch_pointer;
   logic [10:0] held;
   logic [10:0] held_kept;
+  logic [10:0] held_less_unfetched;
+  logic [10:0] held_less_written;
   logic [10:0] held_taken;
   logic [10:0] unfetched;
   logic [8:0]  position;
@@ -101,11 +103,19 @@ module llr_buffer (
 
   // Count the held words without the decoder's take, then select on it. The
   // take comes from llr_ready late in the cycle, so it only picks the result.
+  // Both counts after a discard are formed beside the compare that chooses
+  // between them, which keeps the compare off the subtraction's carry.
   always_comb begin
+    held_less_unfetched = (held - unfetched) - 11'(rollback);
+    held_less_written = held - 11'(written);
     if (rx_enable_rise) begin
-      held_kept = held - discard;
+      if (partial_taken) begin
+        held_kept = held_less_unfetched;
+      end else begin
+        held_kept = held_less_written;
+      end
     end else if (overflow_now) begin
-      held_kept = held - 11'(written);
+      held_kept = held_less_written;
     end else begin
       held_kept = held + 11'(write);
     end
