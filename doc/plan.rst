@@ -133,12 +133,17 @@ at the same photon time.
 Close spacing and unit budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Closes are at least 16 cycles apart. The shortest window is 19.5 slots, so
-the spacing never limits normal traffic. After a stall (a stopped lane, or a
-burst that holds events), closes come every 16 cycles and the backlog shrinks
-by 4 cycles a symbol. The snapshot is stable for 15 cycles after it is taken,
-and ``llr_unit`` must write its word within 14 cycles of the snapshot, and
-``sync_loop`` must deliver its step within 8 cycles of the close.
+Closes are at least 16 cycles apart. The shortest window is 19.5 slots, so the
+spacing never limits normal traffic. After a stall (a stopped lane, or a burst
+that holds events), closes come every 16 cycles and the backlog shrinks by 4
+cycles a symbol. The snapshot is stable for 15 cycles after it is taken, and
+``llr_unit`` must write its word within 14 cycles of the snapshot. It does so
+at the 14th, after eight beats through its six stages, of which the scaled
+count takes two cycles. ``sync_loop`` must deliver its step within 8 cycles of
+the close. The requirements bound the loop at 8 cycles from a symbol's last
+slot closing to its correction at all four deskew stages. A slot is closed
+when its window closes, since only then are all of its events known, so the
+bound counts from the window's close.
 
 Latency from a slot's end to its close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,14 +161,26 @@ slot ends, with most of it set by ``MAX_AGE``. The LLR word follows at most
 FIFO depth
 ~~~~~~~~~~
 
-The FIFO must hold the entries that arrive while its head waits: the
-pointer's round trip (about 6 cycles of entries at one per cycle), events for
-a window that opens up to 8 cycles after a close, and the skew between lanes
-that their offsets leave. The default of 16 absorbs about 2 cycles of skew at
-full rate on top of the first two; the depth is a parameter, any even value
-from 8 to 24, and throughput does not depend on it, since windows close on the
-lanes' progress and not on a fixed delay. The chosen depth and the cell counts
-at each depth tried are in the run records.
+A lane's FIFO fills only while an event waits at its head for its window,
+which happens when the lane runs ahead of the slowest running lane in raw
+time. Everything that the lane writes then queues behind that event, its
+markers included. With one entry a cycle and a lead of ``S`` slots, the
+write side sees ``S + 6`` entries: one for each slot of lead, about 4 in the
+write pointer's synchronizer, the head register and the slowest lane's
+marker interval, and 2 that the read side has freed but the write side sees
+only through the read pointer's synchronizer. Because window ``m+2`` opens
+partially at the close, no event waits for the loop's step. A depth ``D``
+therefore loses no event at full rate while the lead stays within ``D - 7``
+slots, which is 1 slot at depth 8, 9 at 16 and 17 at 24, and proportionally
+longer leads at lower rates. The lead includes what the lanes' offsets leave
+after alignment, a lane whose offset is stepped back, and a lane that holds
+the closes until it is marked stopped.
+
+Every even depth from 8 to 24 gives the same throughput, because windows
+close on the lanes' progress and not on a fixed delay. Only from 16 on does
+the block keep every event of a saturated lane 8 slots ahead, which the
+testbench applies, so the default is 16. The bench at depths 8 to 14 and the
+cell counts at each depth tried are in the run records.
 
 Counter widths
 ~~~~~~~~~~~~~~

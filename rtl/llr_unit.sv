@@ -14,8 +14,8 @@ module llr_unit (
 );
 
   // Two data slots enter the pipeline per cycle, so the 16 data slots take
-  // eight beats. Stages: dead-time sum, reciprocal, scaled count, weight,
-  // running maximum, final difference.
+  // eight beats. Stages: dead-time sum, reciprocal, scaled count over two
+  // cycles, weight, running maximum, final difference.
   localparam int BEATS = 8;
   localparam int HISTORY = 7;
   localparam int WINDOW = HISTORY + 16;
@@ -213,17 +213,52 @@ module llr_unit (
     end
   end
 
-  // Stage 3: compensated count c = floor(n * A * R / 65536)
+  // Stage 3, first half: n*A times the high and low bytes of R. The full
+  // 15 by 15 bit product missed the 7.5 ns cycle after placement, so it is
+  // split over two cycles.
+  logic        partial_valid;
+  logic [2:0]  partial_beat;
+  logic [21:0] partial_high [2];
+  logic [22:0] partial_low [2];
+  logic [14:0] partial_scaled [2];
+  logic        partial_live_one [2];
+  logic        partial_live_two [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_beat <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        partial_high[lane] <= '0;
+        partial_low[lane] <= '0;
+        partial_scaled[lane] <= '0;
+        partial_live_one[lane] <= 1'b0;
+        partial_live_two[lane] <= 1'b0;
+      end
+    end else begin
+      partial_valid <= stage2_valid;
+      partial_beat <= stage2_beat;
+      for (int lane = 0; lane < 2; lane++) begin
+        partial_high[lane] <= 22'(stage2_scaled[lane]) * 22'(stage2_reciprocal[lane][14:8]);
+        partial_low[lane] <= 23'(stage2_scaled[lane]) * 23'(stage2_reciprocal[lane][7:0]);
+        partial_scaled[lane] <= stage2_scaled[lane];
+        partial_live_one[lane] <= stage2_live_one[lane];
+        partial_live_two[lane] <= stage2_live_two[lane];
+      end
+    end
+  end
+
+  // Stage 3, second half: compensated count c = floor(n * A * R / 65536)
   logic [29:0] compensated_product [2];
   logic [14:0] compensated [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      compensated_product[lane] = 30'(stage2_scaled[lane]) * 30'(stage2_reciprocal[lane]);
-      if (stage2_live_one[lane]) begin
-        compensated[lane] = stage2_scaled[lane];
-      end else if (stage2_live_two[lane]) begin
-        compensated[lane] = {1'b0, stage2_scaled[lane][14:1]};
+      compensated_product[lane] = {partial_high[lane], 8'd0} + 30'(partial_low[lane]);
+      if (partial_live_one[lane]) begin
+        compensated[lane] = partial_scaled[lane];
+      end else if (partial_live_two[lane]) begin
+        compensated[lane] = {1'b0, partial_scaled[lane][14:1]};
       end else begin
         compensated[lane] = {1'b0, compensated_product[lane][29:16]};
       end
@@ -242,8 +277,8 @@ module llr_unit (
         stage3_count[lane] <= '0;
       end
     end else begin
-      stage3_valid <= stage2_valid;
-      stage3_beat <= stage2_beat;
+      stage3_valid <= partial_valid;
+      stage3_beat <= partial_beat;
       for (int lane = 0; lane < 2; lane++) begin
         stage3_count[lane] <= compensated[lane];
       end
@@ -379,7 +414,7 @@ module llr_unit (
   // Check that a snapshot finds the pipeline idle
   property pipeline_idle;
     @(posedge clk) disable iff (!rst_n)
-    snap_valid |-> !(beat_active || stage1_valid || stage2_valid || stage3_valid || stage4_valid || last_beat_done);
+    snap_valid |-> !(beat_active || stage1_valid || stage2_valid || partial_valid || stage3_valid || stage4_valid || last_beat_done);
   endproperty
 
   assert property (pipeline_idle);
