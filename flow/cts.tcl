@@ -25,8 +25,11 @@ report_cts -out_file $reports/cts.txt
 
 # Split each clock net over the fanout limit into groups by location, each
 # behind a buffer at its centre. The tree builder leaves a root with more
-# than 8 loads where its buffers are far apart and its sinks are not.
-proc split_clock_fanout {limit} {
+# than 8 loads where its buffers are far apart and its sinks are not. Split
+# a net whose sinks lie over 150 um apart (half perimeter) in two as well,
+# since its far sinks miss the 150 ps slew limit at the typical corner: the
+# capture registers along an SRAM channel and the LLR clock gates.
+proc split_clock_fanout {limit span_limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set splits 0
@@ -38,10 +41,19 @@ proc split_clock_fanout {limit} {
       lassign [[$iterm getInst] getLocation] x y
       lappend loads [list $x $y $iterm]
     }
-    if {[llength $loads] <= $limit} continue
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set width [expr {[llength $loads] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] : 0}]
+    set height [expr {[llength $loads] ? [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0}]
     set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set leaf 1
+    foreach load $loads {
+      if {[string match sg13g2_buf_* [[[[lindex $load 2] getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {$groups < 2 && $leaf && [llength $loads] > 1 && $width + $height > $span_limit} { set groups 2 }
+    if {$groups < 2} continue
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    set loads [lsort -integer -index 0 $loads]
+    set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
@@ -67,7 +79,7 @@ proc split_clock_fanout {limit} {
   }
   return $splits
 }
-puts "cts: [split_clock_fanout 8] buffers added for the fanout limit"
+puts "cts: [split_clock_fanout 8 [expr {150 * [[ord::get_db_block] getDefUnits]}]] buffers added for the fanout limit and for sinks over 150 um apart"
 
 # Legalize the tree's buffers
 estimate_parasitics -placement

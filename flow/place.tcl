@@ -42,30 +42,14 @@ proc row_beside {x y side} {
   return [expr {$side eq "above" ? $best : $best - 1}]
 }
 
-# Put each read port's capture register in the channel under its pin, in
-# the row nearest the macro, so that the macro's output drives a few
-# microns of wire within its 64 fF limit. The registers are spread along
-# the row within the macro's width without overlap.
+# Fix flops in a row of the channel beside an SRAM, each under its pin,
+# spread along the row within the macro's width without overlap. Row 0 is
+# the row nearest the macro.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set captured 0
-foreach sram [$block getInsts] {
-  if {[[$sram getMaster] getName] ne $sram_master} continue
+proc fix_under_pins {sram flops row} {
+  global site_width
   set sram_box [$sram getBBox]
-  set flops {}
-  foreach iterm [$sram getITerms] {
-    if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-      set width [[$inst getMaster] getWidth]
-      set target [expr {($x - $width / 2) / $site_width * $site_width}]
-      lappend flops [list $target $y $inst $width]
-    }
-  }
   set flops [lsort -integer -index 0 $flops]
 
   # Push right past each neighbour, then left from the macro's east end
@@ -89,11 +73,56 @@ foreach sram [$block getInsts] {
     lassign $flop target y inst width
     set side [expr {2 * $y > [$sram_box yMin] + [$sram_box yMax] ? "above" : "below"}]
     set edge [expr {$side eq "above" ? [$sram_box yMax] : [$sram_box yMin]}]
-    fix_in_row $inst $x [row_beside $x $edge $side]
-    incr captured
+    set y [row_beside $x $edge $side]
+    for {set step 0} {$step < $row} {incr step} {
+      set y [row_beside $x [expr {$side eq "above" ? $y + 1 : $y}] $side]
+    }
+    fix_in_row $inst $x $y
   }
+  return [llength $flops]
 }
-puts "place: $captured capture registers fixed under their read pins"
+
+# Put each read port's capture register under its pin in the nearest row,
+# so that the macro's output drives a few microns of wire within its 64 fF
+# limit. Put each register that drives a write or address pin in the next
+# row under that pin, so that the pin's slew stays within the macro's
+# limit, where the register drives no other SRAM.
+set captured 0
+set drivers 0
+set seen [dict create]
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} continue
+  set sram_name [$sram getName]
+  set loads {}
+  set sources {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [$inst getMaster]
+      if {![string match sg13g2_sdf* [$master getName]] || [dict exists $seen [$inst getName]]} continue
+      set target [expr {($x - [$master getWidth] / 2) / $site_width * $site_width}]
+      if {[string match B_DOUT* $pin] && [$other isInputSignal]} {
+        lappend loads [list $target $y $inst [$master getWidth]]
+        dict set seen [$inst getName] 1
+      } elseif {[regexp {^(A_DIN|A_ADDR|A_WEN|A_MEN|B_ADDR|B_REN|B_MEN)} $pin] && [$other isOutputSignal]
+                && [llength [lsort -unique [lmap load [$net getITerms] {
+                     expr {[[[$load getInst] getMaster] getName] eq $sram_master ? [[$load getInst] getName] : $sram_name}
+                   }]]] == 1} {
+        lappend sources [list $target $y $inst [$master getWidth]]
+        dict set seen [$inst getName] 1
+      }
+    }
+  }
+  incr captured [fix_under_pins $sram $loads 0]
+  incr drivers [fix_under_pins $sram $sources 1]
+}
+puts "place: $captured capture registers and $drivers pin registers fixed under their SRAM pins"
 
 # Place each lane's flops as one cluster beside the lane's pins, so that
 # the lane's tree stays within a few hundred microns of its clock pin. The

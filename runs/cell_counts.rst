@@ -42,3 +42,29 @@ Every run passes at depth 16, the plan's value, which therefore stays. The
 cells saved at depth 8 (6,175) would not bring the block near 31,000 either:
 the size is set by the LLR unit, the histogram and the registers, which do
 not depend on the depth.
+
+Depths 8 to 24 in the whole bench
+---------------------------------
+
+The whole bench (12 runs, seeds 1 to 10) was later run at depths 8, 10, 12,
+14, 16 and 24 on the RTL of commit ``4a50d5e``, by a compile-time override of
+``FIFO_DEPTH`` (``tb/run_bench.py --depth N``), with the default left at 16.
+
+============  =====  =====  =====  =====  =====  =====
+Run           8      10     12     14     16     24
+============  =====  =====  =====  =====  =====  =====
+slip_fast     9/10   pass   pass   pass   pass   pass
+fold          2/10   pass   pass   pass   pass   pass
+late          10/10  10/10  10/10  10/10  pass   pass
+============  =====  =====  =====  =====  =====  =====
+
+The figures are failing seeds out of 10. Every other run passes at every
+depth, and throughput (26.668 Mb/s), LLR latency and word spacing are the
+same at all six. The loss is not a design fault: a full FIFO drops the new
+event and counts it as overflow, as specified. A monitor on the FIFO showed
+that the write side sees ``S + 6`` entries when its lane leads the slowest
+running lane by ``S`` slots at one entry a cycle, so a depth ``D`` holds a
+lead of ``D - 7`` slots. The ``late`` run keeps a saturated lane 8 slots
+ahead, which needs 15 entries. The plan's derivation of the depth is
+corrected accordingly, and 16 is the smallest even depth at which the whole
+bench keeps every event.

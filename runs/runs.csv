@@ -19,3 +19,7 @@ place_capture_registers,detailed placement,-0.048,-0.215,-0.317,n/a,n/a,973395,"
 cts_repair_modes,clock tree,-0.059,-0.083,0.050,n/a,n/a,1699391,"repair on flow/repair.sdc (func and shift, mode pins free; lockup and scan_out exceptions); each mode alone: shift hold endpoints 370/416 to 0/1, func fast hold 12 to 0; 229 hold buffers with 0.3 ns setup margin; hclk root 16 loads split; lanes 1.24-1.43 ns slow"
 route_global_modes,global route,-0.585,-42.84,-0.025,0,n/a,n/a,"make global-route on the cts_repair_modes tree, repair on flow/repair.sdc with slew and cap margins and 0.1 ns hold margin, judged one mode at a time: shift hold -0.062 (2 endpoints, fast), func hold -0.025 (3); 2 slew and 3 cap pins left after the second full routing; detailed routing not run"
 signoff_second,make signoff (GDS),-0.621,-20.24,-0.096,0,0,1109003,"commit dfbd51f from a clean clone, 73 min on 6 threads: 25 checks pass (drc, lvs, ir 0.71% at the chip feed points); crossings (scan_out in func) and slack fail; shift hold -0.600; lanes 1.09-1.29 ns"
+route_global_third,global route,-0.719,-74.37,0.027,0,n/a,n/a,"the third run's clock tree (4a50d5e) through global route: before repair -0.887/-155.8; ripple-carry fold increment and LLR difference; path delay -0.422"
+cts_lane_clusters,clock tree,-0.089,-2.082,0.050,n/a,n/a,n/a,"lane pins grouped and each lane's 745 flops fixed as a cluster at its pins: lane insertion 0.97-0.98 ns at slow (third run 1.21-1.42)"
+route_global_synthesis,global route,-0.385,-1.861,0.136,0,n/a,n/a,"Kogge-Stone in both synth calls and Booth multipliers, with the lane clusters, FIFO head register and LLR compare: before repair -0.470/-14.8; worst left the fold write data behind 3 hold cells"
+signoff_third,make signoff (GDS),-1.071,-54.44,-0.013,0,0,1109003,"commit 4a50d5e from a clean clone: 17 checks pass (drc, lvs, goals, mutants); the CTS split named a buffer and its net alike, so rtl, equiv, crossings, gatesim, power, ir, parasitics could not read the netlist; shift output hold -1.528 (77, min output delay sign); clock slew 181.8 ps; recovery passes"
