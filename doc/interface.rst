@@ -59,8 +59,8 @@ All ports are active high unless the name ends in ``_n`` or is ``hresetn``.
    * - ``hresetn``
      - in
      - 1
-     - async
-     - AHB reset
+     - ``hclk``
+     - AHB reset, asserted at any time, released on ``hclk``
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
        ``hwdata[31:0]``, ``hready``
      - in
@@ -108,6 +108,23 @@ All ports are active high unless the name ends in ``_n`` or is ``hresetn``.
      - 8
      - ``test_clk``
      - scan chains
+
+In mode ``shift`` (``test_mode`` and ``scan_en`` at 1), every clock root
+takes ``test_clk`` and the reset synchronizers pass ``rst_n`` straight through.
+The tester then times every pin against the rising edge of ``test_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins in mode ``shift``
+     - Tester timing
+   * - every input, ``rst_n`` and ``hresetn`` included
+     - changes from 0 to 10 ns after the rising edge
+   * - every output
+     - strobed 10 ns before the next rising edge, held 2 ns after the strobe
+
+Both resets are high while the chains shift. They may be pulsed between
+shifts for a capture of the reset state, under the same input timing.
 
 Event word
 ----------
@@ -183,10 +200,14 @@ Unequal lane frequencies
 
 The four lane clocks are each within 100 ppm of 133.33 MHz and may differ
 from one another by up to 200 ppm. Two lanes at +100 and -100 ppm move one
-slot apart every 5,000 cycles. The shared loop follows the common phase. Each
-lane also has its own slow tracking loop (`Lane tracking`_) that follows its
-difference from the mean of the running lanes, so the lanes stay aligned
-without software. ``LANE_TRACK`` shows each lane's accumulated trim.
+slot apart every 5,000 cycles, and they keep moving apart for as long as the
+link runs. The shared loop follows the common phase. Each lane also has its
+own tracking loop (`Lane tracking`_) that follows its difference from the mean
+of the running lanes, so the lanes stay aligned without software. The largest
+difference from the mean is 150 ppm (one lane at +100 ppm and three at
+-100 ppm), which is 0.768/256 slot per symbol. The trim must keep following
+that for as long as the link runs, so it has no end stop. It wraps modulo
+2\ :sup:`20` like all raw time, and ``LANE_TRACK`` shows its present value.
 
 Elastic buffers
 ---------------
@@ -207,10 +228,19 @@ In ``clk_core`` each lane's deskew stage turns a stamp into raw time::
 
    raw = stamp + LANE_OFFSET + track
 
-``LANE_OFFSET`` is the software offset of the lane (signed, 1/256 slot) and
-``track`` is the lane's tracking trim (`Lane tracking`_). Both apply from the
-next entry read after they change. All time
-arithmetic is modulo 2\ :sup:`20` and compared as signed differences.
+``LANE_OFFSET`` is the software offset of the lane and ``track`` is the lane's
+tracking trim (`Lane tracking`_), both 20-bit values in 1/256 slot. The sum is
+taken modulo 2\ :sup:`20`, so an offset or a trim stands for either sign, and
+an offset can align a lane however far its time has drifted from the time
+base. The deskew stage adds ``LANE_OFFSET`` and ``track`` in a register ahead
+of the stamp, so the first entry to use a change of either is one read in the
+cycle after the change.
+
+All time arithmetic is modulo 2\ :sup:`20`. Where this page compares two
+times, in the window bounds and in the close condition alike, ``a >= b``
+means that ``(a - b) mod 2^20``, read as a signed 20-bit number, is 0 or
+more, and ``a < b`` means that it is negative. This is exact while the two
+lie within 2,048 slots of each other, which holds for aligned lanes.
 
 Symbol windows
 --------------
@@ -281,26 +311,97 @@ Running, stopped and enabled lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane is running when its ``RX_CTRL.lane_enable`` bit is set, it is not in
-reset, and it is not stopped. A lane is stopped when its FIFO has been empty
-for 8 consecutive ``clk_core`` cycles after it has delivered at least one
-entry since it was enabled. A running lane delivers an entry at least every
-4 lane cycles, so it never looks stopped. Stop detection looks only at the
-FIFO and ``lane_enable``: a lane reset with ``lane_enable`` still set marks the
-lane stopped after 8 cycles, which is why the restart below clears
-``lane_enable`` first. A stopped lane stays stopped, is
-left out of every close, and has its entries read and discarded, until
-software clears its ``lane_enable`` bit. ``STATUS.lane_stopped`` and
-``IRQ_STATUS.lane_stopped`` report it. A lane that is not running never holds
-up a close.
+reset, and it is not stopped.
+
+A lane is in reset while its FIFO's read side is not ready. That starts in the
+first cycle in which ``RX_CTRL.lane_reset[i]`` reads 1, or with ``rst_n``, and
+ends 2 lane cycles (the lane's reset synchronizer) and then 2 to 3
+``clk_core`` cycles (the FIFO's synchronizer) after ``lane_reset[i]`` reads 0
+again. A lane without a clock stays in reset until its clock returns. The lane
+time is loaded 4 lane cycles after the lane's reset synchronizer releases, and
+``STATUS.lane_ready`` shows the load 2 to 3 ``clk_core`` cycles later, so a
+lane whose ``lane_ready`` bit reads 1 is out of reset. Its FIFO stays empty
+from the end of the reset until the first entry of the reloaded lane time.
+
+A lane's FIFO is read whether the lane runs or not. While ``lane_enable`` is 0,
+while the lane is stopped, and while ``RX_CTRL.enable`` is 0, each entry is
+read as soon as it reaches the read side and discarded without a count.
+``LANE_DRIFT`` follows every entry read, so it stays current for a disabled
+lane.
+
+A lane is stopped when its FIFO has been empty for 8 consecutive ``clk_core``
+cycles after it has delivered at least one entry since it was enabled. A lane
+that has delivered no entry since it was enabled is stopped after 16
+consecutive empty cycles, counted from the first cycle in which
+``lane_enable`` reads 1. A lane has delivered an entry once its FIFO has been
+non-empty in a cycle with ``lane_enable`` at 1.
+
+Both limits follow from the marker interval. A running lane writes an entry at
+least every 4 lane cycles, and apart from the synchronizer's fixed delay the
+read side sees each write within one cycle, so a running lane's FIFO is never
+empty for more than 5 cycles and 8 rule it out. After a reset the lane writes
+its first marker 5 lane cycles after its time is loaded, and the read side sees
+it 2 to 3 cycles later. That is at most 6 cycles after ``STATUS.lane_ready``
+can first read 1, and the 5-cycle bound holds from then on. A lane enabled
+after its ``lane_ready`` bit reads 1 therefore delivers within 6 cycles of its
+enable if its clock runs, and 16 cycles leave more than twice that. A lane
+whose clock stopped between ``lane_ready`` and its enable is marked stopped
+after the 16 cycles and does not hold up the closes.
+
+Stop detection looks only at the FIFO and ``lane_enable``, and the FIFO of a
+lane in reset is empty. A lane reset with ``lane_enable`` still set is
+therefore marked stopped after 8 cycles, or 16 if it had delivered nothing,
+which is why the restart below clears ``lane_enable`` first. A stopped lane
+stays stopped, is left out of every close, and has its entries read and
+discarded, until software clears its ``lane_enable`` bit.
+``STATUS.lane_stopped`` and ``IRQ_STATUS.lane_stopped`` report it. A lane that
+is not running never holds up a close.
 
 When a lane's clock stops, the words sampled at its last two rising edges stay
 in the receiver and are lost; every earlier word is delivered. Those two
 words, and every word sampled after the clock restarts and before the lane's
 reset, are discarded, because the lane is stopped.
 
-To restart a lane whose clock stopped: clear its ``lane_enable``, pulse its
-``LANE_RESET`` bit, wait for ``STATUS.lane_ready``, set ``LANE_OFFSET`` from
-``LANE_DRIFT``, and set ``lane_enable`` again.
+To restart lane ``i`` after its clock stopped, take a running lane ``r`` as
+the reference and follow these steps:
+
+1. Clear ``lane_enable[i]``, write ``lane_reset[i]`` to 1 and then to 0, and
+   wait until ``STATUS.lane_ready[i]`` reads 1. The reset reloads the lane time
+   from the time base and clears the lane's trim.
+2. Read ``LANE_DRIFT[r]``, ``LANE_DRIFT[i]`` and ``LANE_TRACK[r]`` one after
+   another, and write ``LANE_OFFSET[i]`` as follows, modulo 2\ :sup:`20`, with
+   the drifts taken from bits 11:0 of their registers::
+
+      LANE_OFFSET[r] + LANE_TRACK[r] + 256*(LANE_DRIFT[r] - LANE_DRIFT[i])
+
+3. Set ``lane_enable[i]``.
+4. Set ``FOLD_CTRL`` to symbol mode with lane ``i`` alone in its lane mask,
+   clear the fold banks, and let data traffic run for a few hundred symbols.
+   Read slots 0 to 19 of lane ``i``'s bank (bins ``8*s`` to ``8*s + 7`` for
+   slot ``s``). The guard slots carry no pulses, so the four consecutive slots
+   with the fewest counts, taken modulo 20, are the guard as this lane sees it.
+   If they start at slot ``16 + e`` (with ``e`` from -10 to 9, modulo 20), the
+   lane's events land ``e`` slots late, and you write
+   ``LANE_OFFSET[i] - 256*e`` to ``LANE_OFFSET[i]``.
+
+Step 2 aligns the lane to within a few slots. ``LANE_DRIFT`` is the lane time
+of the entry read last less the time base in the cycle of that read. An entry
+is written 2 lane cycles after the edge whose time it carries, and the
+pointer's synchronizer and the phase between the clocks add 1 to 3
+``clk_core`` cycles before it is read. An entry read as soon as it reaches the
+read side therefore gives a drift 3 to 5 slots below the true difference
+between the lane time and the time base, and an entry that queued in its FIFO
+reads lower by the cycles it queued. Lane ``i`` is disabled,
+so its entries are read at once, and its first marker is in
+``LANE_DRIFT[i]`` within 7 cycles of ``STATUS.lane_ready`` turning 1, sooner
+than any register access that follows the read of ``STATUS``. Lane ``r``'s
+entries can queue behind an event held at its FIFO head, a few cycles at most
+at the link's traffic. Step 2 therefore leaves lane ``i`` less than 2 slots
+off, plus that queueing, well inside the 10 slots either way that step 4
+resolves. Between steps 3 and 4 the lane's events count in the slots where
+they land, which weakens the LLRs of those symbols. With
+``RX_CTRL.track_enable`` set, the lane's tracking then removes the remaining
+fraction of a slot, starting from trim 0.
 
 Symbol histogram
 ----------------
@@ -370,18 +471,61 @@ Lane tracking
 With ``RX_CTRL.track_enable`` set, each deskew stage also counts, for each
 open window, its own events in quarters 0 and 1 (early) and 2 and 3 (late) of
 data slots. At the close of window ``m``, with ``e[i] = late[i] - early[i]``
-for running lanes and 0 for others, and ``N`` the number of running lanes::
+for running lanes and 0 for others, and ``N`` the number of running lanes,
+each running lane ``i`` forms::
 
-   d[i]   = N*e[i] - (e[0] + e[1] + e[2] + e[3])
-   acc[i] = acc[i] + d[i]
+   d[i] = N*e[i] - (e[0] + e[1] + e[2] + e[3])
+   s[i] = sat16(acc[i] + d[i])
 
-When ``acc[i]`` reaches ``+TRACK_THRESHOLD`` the lane's trim falls by one
-(1/256 slot) and ``acc[i]`` restarts at 0; at ``-TRACK_THRESHOLD`` it rises by
-one. The trim saturates at plus or minus 2,047 and applies from the next
-entry read. A step of 1/256 slot moves no event by more than 29 ps, so it
-needs no common boundary. Lanes that are not running keep their trim and
-accumulator. ``acc[i]`` is a signed 16-bit saturating value. The trims and
-accumulators are cleared when ``RX_CTRL.enable`` rises.
+and then updates its trim and its accumulator ``acc[i]`` by the first row
+that applies, with ``TRACK_THRESHOLD`` from ``LOOP_CTRL.track_threshold``
+(0 to 255):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Trim
+     - New ``acc[i]``
+   * - ``s[i] >= TRACK_THRESHOLD``
+     - falls by one
+     - ``s[i] - TRACK_THRESHOLD``
+   * - ``s[i] <= -TRACK_THRESHOLD``
+     - rises by one
+     - ``s[i] + TRACK_THRESHOLD``
+   * - otherwise
+     - unchanged
+     - ``s[i]``
+
+``acc[i]`` is a signed 16-bit value, and ``sat16`` saturates the sum at
+-32,768 and 32,767. The remainder is kept, so the trim moves by one at most
+per close, and at every close while ``d[i]`` stays at the threshold or beyond.
+One unit is 1/256 slot. A step moves no event by more than 29 ps, so it needs
+no common boundary. The trim is a 20-bit value that wraps modulo
+2\ :sup:`20` and applies as `Raw event time`_ describes. ``LANE_TRACK`` reads
+it as 20 bits, and reading it as a signed number is left to software.
+
+Lanes that are not running keep their trim and accumulator, and every lane
+keeps them when ``RX_CTRL.enable`` rises. Both are held at 0 while the lane is
+in reset (`Running, stopped and enabled lanes`_), so they start from 0 with
+each reload of the lane time. Nothing else clears them.
+
+``TRACK_THRESHOLD`` sets how fast a trim can follow. Take ``k`` as the
+expected number of signal photons per lane per symbol, pulses that fit in a
+quarter slot, and the other lanes centred in their slots so that their ``e``
+averages 0. A lane whose pulses sit a quarter slot late counts all its ``k``
+photons as late, so ``e[i] = k`` and ``d[i] = (N - 1)*k``. With the remainder
+kept, its trim then steps ``(N - 1)*k / TRACK_THRESHOLD`` times per close on
+average, and never more than once. A lane 150 ppm from the mean needs 0.768
+steps per symbol, which gives the rule::
+
+   TRACK_THRESHOLD <= (N - 1)*k / 0.768 = 1.30*(N - 1)*k
+
+A lane that meets it follows within a quarter slot. A lower threshold follows
+more closely but lets photon noise move the trim more. The reset value of 32
+suits four running lanes with at least 8.2 signal photons per lane per symbol.
+Four lanes with 4 photons each need 15 or less. With one running lane, ``d``
+is 0 and the trim does not move.
 
 Folded histogram
 ----------------
@@ -460,10 +604,15 @@ Resets
        completes or ignores it and the bridge returns to idle.
    * - ``RX_CTRL.lane_reset[i]``
      - written 1, then 0 (at least 4 ``clk_core`` cycles apart)
-     - lane ``i``'s receiver and both sides of its FIFO. The lane's time is
-       reloaded when its reset ends.
+     - lane ``i``'s receiver, both sides of its FIFO, and its trim and
+       tracking accumulator. The lane's time is reloaded when its reset ends.
 
-Every reset is asserted asynchronously and released on its own clock. A FIFO
+Every reset is asserted asynchronously and released on its own clock.
+``rst_n`` may be released at any time and passes a reset synchronizer in each
+domain. ``hresetn`` has none, because the AHB-Lite bus reset is released
+synchronously to ``hclk``: its release must meet the AHB input timing (at
+most 8.2 ns after the rising edge of ``hclk``), and the first address phase
+may follow at the next rising edge. A FIFO
 is reset as a unit: while either side is in reset, the read side is empty and
 the write side writes nothing. No port accepts a transfer while the logic
 behind it is in reset: ``llr_valid`` is 0 during ``rst_n``, lane words are
@@ -596,12 +745,12 @@ Addresses are byte addresses on ``haddr[11:0]``; bits 1:0 are ignored.
      - ``LANE_OFFSET``
      - RW
      - 0
-     - 15:0 signed offset in 1/256 slot
+     - 19:0 offset in 1/256 slot, modulo 2\ :sup:`20`
    * - 0x044 + 0x20*i
      - ``LANE_TRACK``
      - RO
      - 0
-     - 11:0 signed trim in 1/256 slot
+     - 19:0 trim in 1/256 slot, modulo 2\ :sup:`20`
    * - 0x048 + 0x20*i
      - ``LANE_DRIFT``
      - RO

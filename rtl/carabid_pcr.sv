@@ -79,7 +79,7 @@ module carabid_pcr
   logic         fold_mode;
   logic [3:0]   fold_lane_mask;
   logic         fold_clear;
-  logic [63:0]  lane_offset;
+  logic [79:0]  lane_offset;
   logic [255:0] lane_mask;
   logic         snapshot_toggle;
   logic [3:0]   load_toggle;
@@ -136,7 +136,7 @@ module carabid_pcr
   logic [15:0]  loop_integ;
   logic         slip_up;
   logic         slip_down;
-  logic [47:0]  lane_track;
+  logic [79:0]  lane_track;
   logic         fold_busy;
   logic         fold_rd_req;
   logic         fold_rd_bank;
@@ -240,8 +240,8 @@ module carabid_pcr
     .fifo_pop       (fifo_pop[0]),
     .lane_enable    (lane_enable[0]),
     .track_enable   (track_enable),
-    .lane_offset    (lane_offset[15:0]),
-    .lane_trim      (lane_track[11:0]),
+    .lane_offset    (lane_offset[19:0]),
+    .lane_trim      (lane_track[19:0]),
     .time_base      (time_base),
     .windows_open   (windows_open),
     .current_half   (current_half),
@@ -326,8 +326,8 @@ module carabid_pcr
     .fifo_pop       (fifo_pop[1]),
     .lane_enable    (lane_enable[1]),
     .track_enable   (track_enable),
-    .lane_offset    (lane_offset[31:16]),
-    .lane_trim      (lane_track[23:12]),
+    .lane_offset    (lane_offset[39:20]),
+    .lane_trim      (lane_track[39:20]),
     .time_base      (time_base),
     .windows_open   (windows_open),
     .current_half   (current_half),
@@ -412,8 +412,8 @@ module carabid_pcr
     .fifo_pop       (fifo_pop[2]),
     .lane_enable    (lane_enable[2]),
     .track_enable   (track_enable),
-    .lane_offset    (lane_offset[47:32]),
-    .lane_trim      (lane_track[35:24]),
+    .lane_offset    (lane_offset[59:40]),
+    .lane_trim      (lane_track[59:40]),
     .time_base      (time_base),
     .windows_open   (windows_open),
     .current_half   (current_half),
@@ -498,8 +498,8 @@ module carabid_pcr
     .fifo_pop       (fifo_pop[3]),
     .lane_enable    (lane_enable[3]),
     .track_enable   (track_enable),
-    .lane_offset    (lane_offset[63:48]),
-    .lane_trim      (lane_track[47:36]),
+    .lane_offset    (lane_offset[79:60]),
+    .lane_trim      (lane_track[79:60]),
     .time_base      (time_base),
     .windows_open   (windows_open),
     .current_half   (current_half),
@@ -569,7 +569,6 @@ module carabid_pcr
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .rx_enable       (rx_enable),
-    .start           (start),
     .loop_enable     (loop_enable),
     .kp_shift        (kp_shift),
     .ki_shift        (ki_shift),
@@ -585,6 +584,7 @@ module carabid_pcr
     .track_threshold (track_threshold),
     .close           (close),
     .lane_running    (lane_running),
+    .fifo_ready      (fifo_ready),
     .lane_error      (lane_error),
     .lane_track      (lane_track)
   );

@@ -31,14 +31,14 @@ module csr (
   output logic         fold_mode,
   output logic [3:0]   fold_lane_mask,
   output logic         fold_clear,
-  output logic [63:0]  lane_offset,
+  output logic [79:0]  lane_offset,
   output logic [255:0] lane_mask,
   output logic         snapshot_toggle,
   output logic [3:0]   load_toggle,
   input  logic [3:0]   lane_stopped,
   input  logic [3:0]   lane_ready,
   input  logic         fold_busy,
-  input  logic [47:0]  lane_track,
+  input  logic [79:0]  lane_track,
   input  logic [47:0]  lane_drift,
   input  logic [47:0]  lane_head_time,
   input  logic [3:0]   late_inc,
@@ -321,9 +321,9 @@ module csr (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_config
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_offset[16*lane +: 16] <= '0;
+        lane_offset[20*lane +: 20] <= '0;
       end else if (offset_write[lane]) begin
-        lane_offset[16*lane +: 16] <= wdata[15:0];
+        lane_offset[20*lane +: 20] <= wdata[19:0];
       end
     end
 
@@ -531,8 +531,8 @@ module csr (
   // Select a lane register
   always_comb begin
     case (addr[4:2])
-      LANE_OFFSET:  lane_data = {16'd0, lane_offset[16*lane_select +: 16]};
-      LANE_TRACK:   lane_data = {20'd0, lane_track[12*lane_select +: 12]};
+      LANE_OFFSET:  lane_data = {12'd0, lane_offset[20*lane_select +: 20]};
+      LANE_TRACK:   lane_data = {12'd0, lane_track[20*lane_select +: 20]};
       LANE_DRIFT:   lane_data = {4'd0, lane_head_time[12*lane_select +: 12], 4'd0, lane_drift[12*lane_select +: 12]};
       LANE_MASK_LO: lane_data = lane_mask[64*lane_select +: 32];
       LANE_MASK_HI: lane_data = lane_mask[64*lane_select+32 +: 32];

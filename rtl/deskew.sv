@@ -13,8 +13,8 @@ module deskew
 
   input  logic                   lane_enable,
   input  logic                   track_enable,
-  input  logic [15:0]            lane_offset,
-  input  logic [11:0]            lane_trim,
+  input  logic [19:0]            lane_offset,
+  input  logic [19:0]            lane_trim,
 
   input  logic [11:0]            time_base,
   input  logic                   windows_open,
@@ -85,7 +85,7 @@ module deskew
   logic [19:0] progress;
 
   logic        delivered;
-  logic [2:0]  empty_count;
+  logic [3:0]  empty_count;
 
   logic        data_slot;
   logic        late_quarter;
@@ -102,9 +102,18 @@ module deskew
   assign head_age       = fifo_entry[ENTRY_AGE_LSB +: 5];
   assign head_fine      = fifo_entry[7:0];
 
+  // Add the offset and the trim a cycle ahead, so that the raw time and the
+  // progress each take one 20-bit adder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+    end else begin
+      correction <= lane_offset + lane_trim;
+    end
+  end
+
   // Form the stamp and the raw time
   assign head_stamp = {head_lane_time - {7'd0, head_age} - 12'd1, head_fine};
-  assign correction = {{4{lane_offset[15]}}, lane_offset} + {{8{lane_trim[11]}}, lane_trim};
   assign head_raw   = head_stamp + correction;
 
   // Tell whether time a lies before time b, modulo 2^20
@@ -228,7 +237,9 @@ module deskew
     end
   end
 
-  // Mark the lane stopped after 8 empty cycles
+  // Mark the lane stopped after 8 empty cycles, or after 16 from its enable
+  // while it has delivered nothing. A lane enabled after its clock stopped
+  // again would otherwise hold every close.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delivered   <= 1'b0;
@@ -241,9 +252,9 @@ module deskew
     end else if (!fifo_empty) begin
       delivered   <= 1'b1;
       empty_count <= '0;
-    end else if (delivered && !stopped) begin
-      empty_count <= empty_count + 3'd1;
-      if (empty_count == 3'd7) begin
+    end else if (!stopped) begin
+      empty_count <= empty_count + 4'd1;
+      if (delivered ? (empty_count == 4'd7) : (empty_count == 4'd15)) begin
         stopped <= 1'b1;
       end
     end

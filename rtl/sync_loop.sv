@@ -5,7 +5,6 @@ module sync_loop (
   input  logic         rst_n,
 
   input  logic         rx_enable,
-  input  logic         start,
   input  logic         loop_enable,
   input  logic [3:0]   kp_shift,
   input  logic [3:0]   ki_shift,
@@ -24,8 +23,9 @@ module sync_loop (
   input  logic [7:0]   track_threshold,
   input  logic         close,
   input  logic [3:0]   lane_running,
+  input  logic [3:0]   fifo_ready,
   input  logic [31:0]  lane_error,
-  output logic [47:0]  lane_track
+  output logic [79:0]  lane_track
 );
 
   localparam int DATA_SLOTS = 16;
@@ -70,13 +70,20 @@ module sync_loop (
   logic [1:0]  diff_lane;
   logic [10:0] track_diff;
   logic [15:0] accumulator [4];
-  logic [11:0] trim [4];
+  logic [19:0] trim [4];
   logic [16:0] accumulator_sum;
+  logic [15:0] accumulator_saturated;
+  logic        sum_valid;
+  logic [1:0]  sum_lane;
+  logic [15:0] track_sum;
+  logic [16:0] threshold;
+  logic [16:0] sum_less_threshold;
+  logic [16:0] sum_plus_threshold;
   logic        reach_up;
   logic        reach_down;
-  logic [11:0] trim_now;
+  logic [19:0] trim_now;
   logic [15:0] accumulator_next;
-  logic [11:0] trim_next;
+  logic [19:0] trim_next;
 
   // Sum each data slot and form its late minus early error
   for (genvar s = 0; s < DATA_SLOTS; s++) begin : g_slot
@@ -283,43 +290,59 @@ module sync_loop (
     end
   end
 
-  // Step the trim when the accumulator reaches the threshold
-  assign accumulator_sum = {accumulator[diff_lane][15], accumulator[diff_lane]} + {{6{track_diff[10]}}, track_diff};
-  assign reach_up        = $signed(accumulator_sum) >= $signed({9'd0, track_threshold});
-  assign reach_down      = $signed(accumulator_sum) <= -$signed({9'd0, track_threshold});
-  assign trim_now        = trim[diff_lane];
+  // Add the difference to the lane's accumulator with saturation
+  assign accumulator_sum       = {accumulator[diff_lane][15], accumulator[diff_lane]} + {{6{track_diff[10]}}, track_diff};
+  assign accumulator_saturated = (accumulator_sum[16] != accumulator_sum[15]) ? {accumulator_sum[16], {15{!accumulator_sum[16]}}} : accumulator_sum[15:0];
 
-  always_comb begin
-    accumulator_next = accumulator_sum[15:0];
-    trim_next        = trim_now;
-    if (reach_up) begin
-      accumulator_next = '0;
-      if (trim_now != 12'h801) begin
-        trim_next = trim_now - 12'd1;
-      end
-    end else if (reach_down) begin
-      accumulator_next = '0;
-      if (trim_now != 12'h7FF) begin
-        trim_next = trim_now + 12'd1;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_lane  <= '0;
+      track_sum <= '0;
+    end else begin
+      sum_valid <= diff_valid;
+      sum_lane  <= diff_lane;
+      track_sum <= accumulator_saturated;
     end
   end
 
+  // Step the trim when the sum reaches the threshold and keep the remainder
+  assign threshold          = {9'd0, track_threshold};
+  assign sum_less_threshold = {track_sum[15], track_sum} - threshold;
+  assign sum_plus_threshold = {track_sum[15], track_sum} + threshold;
+  assign reach_up           = !sum_less_threshold[16];
+  assign reach_down         = sum_plus_threshold[16] || (sum_plus_threshold == 17'd0);
+  assign trim_now           = trim[sum_lane];
+
+  always_comb begin
+    accumulator_next = track_sum;
+    trim_next        = trim_now;
+    if (reach_up) begin
+      accumulator_next = sum_less_threshold[15:0];
+      trim_next        = trim_now - 20'd1;
+    end else if (reach_down) begin
+      accumulator_next = sum_plus_threshold[15:0];
+      trim_next        = trim_now + 20'd1;
+    end
+  end
+
+  // Hold a lane's trim at zero while the lane is in reset, so that it
+  // starts again with the reloaded lane time
   for (genvar i = 0; i < 4; i++) begin : g_track
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         accumulator[i] <= '0;
         trim[i]        <= '0;
-      end else if (start) begin
+      end else if (!fifo_ready[i]) begin
         accumulator[i] <= '0;
         trim[i]        <= '0;
-      end else if (diff_valid && diff_lane == 2'(i)) begin
+      end else if (sum_valid && sum_lane == 2'(i)) begin
         accumulator[i] <= accumulator_next;
         trim[i]        <= trim_next;
       end
     end
 
-    assign lane_track[12 * i +: 12] = trim[i];
+    assign lane_track[20 * i +: 20] = trim[i];
   end
 
 endmodule
