@@ -16,7 +16,7 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/6_final.odb
 layout: $(BUILD)/6_final.gds
-eco: $(BUILD)/7_final.gds
+eco: $(BUILD)/6_eco.odb
 
 # Stages
 $(BUILD)/4_scan.odb: $(BUILD)/4_place.odb flow/scan_stitch.tcl
@@ -39,7 +39,7 @@ global-route: $(BUILD)/5_cts.odb flow/route.tcl flow/repair.sdc
 	  | grep -E "^route:|GRT-0096|GRT-0229|ERROR"
 	@test -f $(BUILD)/6_1_global_route.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/6_route.odb flow/finish.tcl
+$(BUILD)/6_final.odb: $(BUILD)/6_eco.odb flow/finish.tcl
 	$(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log | grep -E "^finish:|ERROR"
 	@test -f $@
 
@@ -48,15 +48,11 @@ $(BUILD)/%_final.gds: $(BUILD)/%_final.odb scripts/stream_gds.py
 	  | tee $(LOGS)/$*_gds.log | grep -E "^stream_gds:"
 	@test -f $@
 
-# A timing ECO on the finished layout, run when sign-off misses setup or
-# hold. It reads sign-off's parasitics when they exist, and its views are
-# named 7_final.
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl
-	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | grep -E "^eco:|RSZ-00|ERROR"
-	@test -f $@
-
-$(BUILD)/7_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl
-	FINISH_FROM=$< FINISH_STEM=7_final $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/7_finish.log | grep -E "^finish:|ERROR"
+# The timing and electrical ECO on the routed database, on its own
+# extraction
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl scripts/scale_spef.py flow/repair.sdc
+	$(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract.log | grep -E "^eco_extract:|ERROR"
+	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log | grep -E "^eco:|RSZ-00|ERROR"
 	@test -f $@
 
 # Own checks on the final layout. The parasitics are sign-off's extraction,

@@ -1,60 +1,94 @@
-# Timing ECO
+# Timing and electrical ECO
 
 source flow/settings.tcl
 source scripts/report_slack.tcl
-load_design $build/6_final.odb
+source scripts/path_classes.tcl
+load_design $build/6_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+read_sdc flow/repair.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
 
-# Read sign-off's parasitics of each corner, or extract nominal ones here
-set signoff_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "build/signoff/carabid_pcr/parasitics"}]
-foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  set spef $signoff_parasitics/$name.spef
-  if {![file exists $spef]} {
-    set spef $build/eco_extracted.spef
-    if {![file exists $spef]} {
-      define_process_corner -ext_model_index 0 nominal
-      extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-      write_spef $spef
-    }
-  }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
-  puts "eco: $corner parasitics from $spef"
+# Read the routed wires' parasitics, extracted in a session of their own
+# (flow/eco_extract.tcl), because extraction drops the router's patches from
+# the database in memory and the detailed router then stops on them
+# (DRT-1010)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_$corner.spef
 }
 report_slack_by_clock $reports/eco_slack_before.txt eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 
-# Repair on the extracted parasitics, then route what changed
-remove_fillers
-global_route -start_incremental
-set block [ord::get_db_block]
+# Keep a list of the cells before repair, so that only new and changed
+# cells move in legalization
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-# Buffer removal is left out: with extracted parasitics it crashed in the
-# resizer's slew estimate (signal 11 in Resizer::stitchTrees)
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap,clone"
-repair_timing -hold -hold_margin 0.03
 
-# Lock the cells that repair left alone, so that only new and resized
-# cells move in legalization
-set locked {}
+# Upsize the drivers of clock pins whose slew is high at the slow corner.
+# Sign-off holds clock pins to 150 ps at the typical corner, about 190 ps
+# here.
+set upsized 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] < 0.19} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  if {[dict exists $sizes $master]} {
+    replace_cell $cell [dict get $sizes $master]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock buffers upsized for pin slew"
+
+# Repair slew, capacitance and fanout, then setup and hold
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,clone"
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
+
+# Lock the cells that repair left alone, then legalize and route what changed
+set locked [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
       [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set locked $name $inst
   }
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach inst [dict values $locked] { $inst setPlacementStatus PLACED }
 global_connect
-write_db $build/7_eco.odb
-puts "eco: written $build/7_eco.odb"
+
+# Take the wires off every net of a new, resized or moved cell, so that the
+# router connects the new pins
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $locked [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# Repair the antennas of the rerouted nets
+set rounds 0
+while {[check_antennas -report_file $reports/eco_antenna.txt] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  incr rounds
+}
+write_db $build/6_eco.odb
+puts "eco: written $build/6_eco.odb after $rounds antenna rounds"

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 # Finish the routed database, or an ECO's, under its own name
-set source_checkpoint [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$build/6_route.odb"}]
+set source_checkpoint [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$build/6_eco.odb"}]
 set stem $build/[expr {[info exists ::env(FINISH_STEM)] ? $::env(FINISH_STEM) : "6_final"}]
 load_design $source_checkpoint
 set block [ord::get_db_block]

@@ -84,9 +84,12 @@ proc fix_under_pins {sram flops row} {
 
 # Put each read port's capture register under its pin in the nearest row,
 # so that the macro's output drives a few microns of wire within its 64 fF
-# limit. Put each register that drives a write or address pin in the next
-# row under that pin, so that the pin's slew stays within the macro's
-# limit, where the register drives no other SRAM.
+# limit. Put each register that drives an address or enable pin in the
+# next row under that pin, so that the pin's slew stays within the macro's
+# limit, where the register drives no other SRAM. The write data registers
+# stay with the increment that feeds them: fixed under their pins, across
+# the 700 um of the macro's width, they stretched its carry logic over the
+# channel (-1.56 ns before repair at the clock tree).
 set captured 0
 set drivers 0
 set seen [dict create]
@@ -110,7 +113,7 @@ foreach sram [$block getInsts] {
       if {[string match B_DOUT* $pin] && [$other isInputSignal]} {
         lappend loads [list $target $y $inst [$master getWidth]]
         dict set seen [$inst getName] 1
-      } elseif {[regexp {^(A_DIN|A_ADDR|A_WEN|A_MEN|B_ADDR|B_REN|B_MEN)} $pin] && [$other isOutputSignal]
+      } elseif {[regexp {^(A_ADDR|A_WEN|A_MEN|B_ADDR|B_REN|B_MEN)} $pin] && [$other isOutputSignal]
                 && [llength [lsort -unique [lmap load [$net getITerms] {
                      expr {[[[$load getInst] getMaster] getName] eq $sram_master ? [[$load getInst] getName] : $sram_name}
                    }]]] == 1} {
