@@ -202,6 +202,21 @@ foreach lane {0 1 2 3} {
   set fixed_cells [lrange $fixed_cells 0 end-1]
 }
 
+# Put a buffer at each signal port, so that no port meets logic directly.
+# Clock ports get the trees' root buffers, and the scan ports, tied off
+# until the chains are stitched, get theirs from the stitching.
+set kept {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || ![regexp {^(clk_core|lane_clk\d|hclk|test_clk|scan_in|scan_out)} [$port getName]]} continue
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+buffer_ports -inputs -outputs
+foreach net $kept { $net setDoNotTouch 0 }
+
 # Place globally, timing and routing driven. The global-route layer
 # adjustments are left to the routing stage, because the placer reads them
 # too and inflates cells on a flat block.
