@@ -13,6 +13,7 @@
     "rtl/symbol_timer.sv",
     "rtl/symbol_hist.sv",
     "rtl/sync_loop.sv",
+    "rtl/saturating_increment.sv",
     "rtl/fold_hist.sv",
     "rtl/llr_unit.sv",
     "rtl/llr_buffer.sv",
@@ -84,16 +85,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=drift",
-      "+test=slip",
-      "+test=slip_fast",
+      "+test=drift,track_low_signal",
+      "+test=slip,slip_fast",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets,hreset_edge",
       "+test=reset_min",
-      "+test=lane_stop",
+      "+test=lane_stop,enable_dead",
       "+test=fold",
-      "+test=late",
-      "+test=regs"
+      "+test=late,depth_stop_burst",
+      "+test=regs",
+      "+test=track_long",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,10 +3,15 @@ Carabid-PCR design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was later worked through
-the plan by reading. Each row gives the failing case, its severity, what the
-specification now does about it, and the testbench run (``+test=NAME``) or
-flow run that covers it. Rows 1 to 12 are the first review; rows S1 to S5 the
-second.
+the plan by reading. The changes that came after those reviews (the lane
+tracking loops, the fold banks' symbol mode, stopping a lane after 8 empty
+cycles and the early opening of window ``m+2``) were reviewed the same way
+from the requirements and the plan alone. Each row gives the failing case,
+its severity, what the specification now does about it, and the testbench
+scenario (``+test=NAME``) or flow run that covers it. Where the bench's limit
+of 12 runs puts two scenarios in one run (``+test=a,b``), the row names the
+run as well. Rows 1 to 12 are the first
+review, rows S1 to S5 the second and rows R1 to R6 the third.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +146,58 @@ second.
      - ``MAX_AGE`` is 16, checked at elaboration to be at most 17, which the
        plan derives.
      - ``late``
+   * - R1
+     - Lanes at +100 and -100 ppm: each lane's trim must follow 0.512/256
+       slot a symbol against the mean, reaches its end stop of 2,047 after
+       80,000 cycles, and the lanes then slip a slot every 5,000 cycles.
+       Clearing the trims when ``enable`` rises, with the lane times not
+       reloaded, leaves the pairs 12 slots apart.
+     - serious
+     - The trim is 20 bits and wraps modulo 2\ :sup:`20` like raw time. It
+       is cleared only while its lane is in reset, when the lane time is
+       reloaded.
+     - ``track_long``
+   * - R2
+     - A lane restarted after 1.3 M cycles at 100 ppm needs an offset beyond
+       the 16-bit ``LANE_OFFSET``, and its old trim stays in place.
+     - serious
+     - ``LANE_OFFSET`` is 20 bits. The restart procedure sets it from a
+       running lane's offset, trim and drift, and then removes the whole-slot
+       rest with the fold histogram in symbol mode on data traffic.
+     - ``restart``
+   * - R3
+     - A lane whose clock stops again between ``lane_ready`` and its enable
+       never delivers, is never marked stopped, and holds every close.
+     - serious
+     - A lane that has delivered nothing since its enable is marked stopped
+       after 16 empty cycles counted from the enable.
+     - ``enable_dead`` (run with ``lane_stop``)
+   * - R4
+     - With 2 signal photons per lane per symbol the tracking loop steps at
+       most once every fourth close, since the accumulator restarted at 0
+       and lost the rest, and a lane at 100 ppm from the mean slips.
+     - minor
+     - The accumulator keeps the rest above the threshold. The
+       specification gives the largest threshold for a given photon count.
+     - ``track_low_signal`` (run with ``drift``)
+   * - R5
+     - At ``FIFO_DEPTH`` 8 a lane that stops during a burst for window
+       ``m+2`` holds the other lanes for 8 cycles, on top of the pointers'
+       round trip, and their FIFOs overflow.
+     - minor
+     - The plan's depth budget now counts a lane's lead over the slowest
+       running lane, the stop stall included: a depth ``D`` holds ``D - 7``
+       slots of lead at full rate. The default of 16 keeps every event of
+       the bench; depths 8 to 14 lose events, which the README lists.
+     - ``depth_stop_burst`` (run with ``late``); at depth 8 it loses one
+       event a lane
+   * - R6
+     - The plan did not say that the sync loop's 8-cycle bound counts from
+       the window's close, what "in reset" means for a lane, or whether a
+       disabled lane's FIFO is read.
+     - minor
+     - The specification now states each: the bound counts from the close,
+       a lane is in reset until ``lane_ready``, and a disabled or stopped
+       lane's entries are read and discarded.
+     - ``lane_stop``, ``restart``
+

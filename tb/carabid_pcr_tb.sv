@@ -35,7 +35,14 @@ module carabid_pcr_tb;
 
   assign hready = hreadyout;
 
+  // Take the FIFO depth of a depth sweep when its build defines one
+`ifdef BENCH_FIFO_DEPTH
+  carabid_pcr #(
+    .FIFO_DEPTH (`BENCH_FIFO_DEPTH)
+  ) dut (
+`else
   carabid_pcr dut (
+`endif
     .clk_core   (clk_core),
     .rst_n      (rst_n),
     .lane_clk0  (lane_clk[0]),
@@ -102,10 +109,15 @@ module carabid_pcr_tb;
   localparam int GEN_LEAD = 60;
   localparam real LANE_FAST_PS = 7499.25;
   localparam real LANE_SLOW_PS = 7500.75;
+  localparam int TRIM_TOLERANCE = 8;
 
   string test_name;
+  string scenarios[$];
+  real origin_ps;
+  real scenario_start_ns;
   real core_period_ns;
   bit clocks_on;
+  bit watch_okay;
   int error_count;
   longint core_cycles;
   longint release_cycle;
@@ -181,6 +193,21 @@ module carabid_pcr_tb;
     if (!condition) fail(message);
   endfunction
 
+  // Ends of the processes that run beside a transfer
+  bit resets_done;
+  bit core_released;
+  bit bus_checked;
+
+  // Time of the last rise of irq
+  longint irq_rise_ps;
+  always @(posedge irq) irq_rise_ps = now_ps();
+
+  // Every response is OKAY while a transfer that the bench expects to succeed runs
+  always @(posedge hclk) begin
+    if (watch_okay && (hresp !== 1'b0 || $isunknown(hreadyout)))
+      fail($sformatf("hresp %b, hreadyout %b during a transfer that expects OKAY", hresp, hreadyout));
+  end
+
   task automatic finish_bench();
     int total;
     total = error_count + lanes.errors + ahb.errors + sink.errors;
@@ -193,12 +220,16 @@ module carabid_pcr_tb;
     $finish(0);
   endtask
 
+  // Each scenario gets its own time limit
   initial begin
     wait (clocks_on);
-    #1;
-    #(watchdog_ns * 1.0);
-    fail($sformatf("watchdog after %0d ns", watchdog_ns));
-    finish_bench();
+    forever begin
+      #1000;
+      if ($realtime - scenario_start_ns > real'(watchdog_ns)) begin
+        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+        finish_bench();
+      end
+    end
   end
 
   function automatic longint now_ps();
@@ -393,6 +424,12 @@ module carabid_pcr_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     clocks_on = 1;
+    if (lanes.started) begin
+      for (int i = 0; i < 4; i++) begin
+        lanes.restart_ps[i] = lanes.first_edge_ps[i];
+        lanes.running[i] = 1;
+      end
+    end
     lanes.started = 1;
     #(100.0 + ($urandom % 100));
     @(posedge hclk);
@@ -529,7 +566,7 @@ module carabid_pcr_tb;
       if (!lane_set[i]) continue;
       change.lane = i;
       change.start_ps = now_ps();
-      reg_write(lane_reg(REG_LANE_OFFSET, i), 32'(values[i] & 16'hFFFF));
+      reg_write(lane_reg(REG_LANE_OFFSET, i), 32'(values[i] & 20'hFFFFF));
       change.end_ps = now_ps();
       change.value = values[i];
       model.offsets.push_back(change);
@@ -569,6 +606,8 @@ module carabid_pcr_tb;
     model.words = lanes.log_words;
     model.compute(n + 4);
     if (model.errors > 0) fail($sformatf("%s: model: %s", label, model.first_error));
+    check(model.edge_ambiguous == 0,
+          $sformatf("%s: the slots of %0d events depend on when a trim step takes effect", label, model.edge_ambiguous));
     mismatches = 0;
     for (int w = from_window; w < n; w++) begin
       bit last_expected;
@@ -590,6 +629,25 @@ module carabid_pcr_tb;
     end
     $display("%s: %0d LLR words compared with the model, %0d differ (%0d allowed)", label, n - from_window,
              mismatches, allowed_mismatches);
+  endtask
+
+  // LANE_TRACK, read with the closes held, against the model's trims after window n-1.
+  // Where the open timing of a trim step decided an early or late count, the model's
+  // trim may step a close apart from the design's, so the comparison allows TRIM_TOLERANCE.
+  task automatic check_trims(input string label, input logic [31:0] track [4], input int n);
+    int tolerance;
+    tolerance = (model.track_ambiguous == 0) ? 0 : TRIM_TOLERANCE;
+    $display("%s: %0d events on the early-late boundary near a trim step, trims compared within %0d", label,
+             model.track_ambiguous, tolerance);
+    for (int i = 0; i < 4; i++) begin
+      longint expected;
+      longint difference;
+      expected = model.trims[4 * (n - 1) + i];
+      difference = signed20(32'(longint'(track[i][19:0]) - expected));
+      $display("%s: lane %0d trim %0d, model %0d", label, i, signed20(track[i]), expected);
+      check(track[i][31:20] == 0 && difference >= -tolerance && difference <= tolerance,
+            $sformatf("%s: LANE_TRACK of lane %0d is 0x%05h, model %0d", label, i, track[i], expected));
+    end
   endtask
 
   // Compare decoded symbols with the transmitted ones
@@ -657,15 +715,20 @@ module carabid_pcr_tb;
     end
   endtask
 
-  // Late, dropped and overflow counts are zero
-  task automatic check_clean(input string label);
+  // No lane FIFO dropped an event
+  task automatic check_overflow(input string label);
     logic [31:0] count_a [4];
     logic [31:0] count_b [4];
-    for (int i = 0; i < 4; i++) reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 0, {label, ": LANE_LATE"});
-    reg_expect(REG_LLR_DROPPED, 32'hFFFF_FFFF, 0, {label, ": LLR_DROPPED"});
     snapshot(count_a, count_b);
     for (int i = 0; i < 4; i++)
       check(count_b[i][31:16] == 0, $sformatf("%s: lane %0d FIFO overflow count %0d", label, i, count_b[i][31:16]));
+  endtask
+
+  // Late, dropped and overflow counts are zero
+  task automatic check_clean(input string label);
+    for (int i = 0; i < 4; i++) reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 0, {label, ": LANE_LATE"});
+    reg_expect(REG_LLR_DROPPED, 32'hFFFF_FFFF, 0, {label, ": LLR_DROPPED"});
+    check_overflow(label);
   endtask
 
   // Throughput by a least-squares fit of word times
@@ -703,10 +766,10 @@ module carabid_pcr_tb;
     lanes.period_ps[1] = period1;
     lanes.period_ps[2] = period2;
     lanes.period_ps[3] = period3;
-    lanes.first_edge_ps[0] = 3750.0 + 1000.0 * phase0_ns;
-    lanes.first_edge_ps[1] = 3750.0 + 1000.0 * phase1_ns;
-    lanes.first_edge_ps[2] = 3750.0 + 1000.0 * phase2_ns;
-    lanes.first_edge_ps[3] = 3750.0 + 1000.0 * phase3_ns;
+    lanes.first_edge_ps[0] = origin_ps + 3750.0 + 1000.0 * phase0_ns;
+    lanes.first_edge_ps[1] = origin_ps + 3750.0 + 1000.0 * phase1_ns;
+    lanes.first_edge_ps[2] = origin_ps + 3750.0 + 1000.0 * phase2_ns;
+    lanes.first_edge_ps[3] = origin_ps + 3750.0 + 1000.0 * phase3_ns;
   endtask
 
   // Sustained traffic at the link's rate, every word against the model
@@ -735,29 +798,11 @@ module carabid_pcr_tb;
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
-  // Lanes drift against clk_core and against each other, loop and lane tracking on
-  task automatic test_drift();
-    longint j0;
+  // Align lanes 1 to 3 to lane 0 in absolute time, to a fraction of a slot
+  task automatic align_absolute();
     longint values [4];
-    logic [31:0] data;
-    logic [31:0] drift_before [4];
-    logic [31:0] drift_after [4];
-    logic [31:0] track [4];
-    int trim [4];
-    int spread;
-    int drift_change;
     real reference_ps;
     real raw_reference;
-    watchdog_ns = 200000;
-
-    // Lane edges start 0.3 to 2.2 ns after clk_core's and pass it within 3,000 cycles
-    set_lanes(LANE_FAST_PS, LANE_FAST_PS, LANE_FAST_PS, LANE_FAST_PS, 0.3, 0.9, 1.6, 2.2);
-    gen_signal = 4;
-    gen_background = 300;
-    gen_spread = 24;
-    standard_start(1, 1, 8, 0);
-
-    // Align lanes 1 to 3 to lane 0 in absolute time
     reference_ps = real'(lanes.edge_time[0][lanes.edge_count[0] - 1]);
     raw_reference = real'(256 * (lanes.edge_count[0] - 1 + phys_k[0]) + phys_off[0]);
     for (int i = 0; i < 4; i++) begin
@@ -771,19 +816,70 @@ module carabid_pcr_tb;
       values[i] = longint'(raw_reference - 256.0 * (real'(n + true_k[i]) + fraction));
     end
     write_offsets(4'hE, values);
+  endtask
 
-    // Transmit in absolute time at the lanes' rate
+  // Transmit in absolute time from two symbols on, with symbol starts where
+  // lane 0, at its present trim and its first period, puts window starts
+  task automatic start_timed(input real period_ps, input int lane0_trim);
+    longint j0;
     j0 = gen_next + 2;
     gen_base_x = symbol_start_raw(j0);
     gen_base_j = j0;
     gen_rate = 5120.0;
-    tx_period_ps = lanes.period_ps[0];
-    tx_start_ps = lanes.first_edge_ps[0] + ((gen_base_x - real'(phys_off[0])) / 256.0 - real'(phys_k[0])) * tx_period_ps;
+    tx_period_ps = period_ps;
+    tx_start_ps = lanes.first_edge_ps[0]
+                + ((gen_base_x - real'(offset_value[0] + lane0_trim)) / 256.0 - real'(true_k[0])) * lanes.period_ps[0];
     for (longint j = gen_next; j < j0; j++) plan_only[j] = -1;
     gen_timed = 1;
+  endtask
+
+  // Raw time of the transmitter at a wall time, in the frame of the windows
+  function automatic real transmitter_raw(input real time_ps);
+    return gen_base_x + (time_ps - tx_start_ps) * 256.0 / tx_period_ps;
+  endfunction
+
+  // Raw time of a lane at a wall time, without its trim
+  function automatic real lane_raw_at(input int lane, input real time_ps);
+    longint n;
+    n = lanes.edge_count[lane] - 1;
+    while (n > 0 && real'(lanes.edge_time[lane][n]) > time_ps) n--;
+    return 256.0 * (real'(n + model.lane_k(lane, n)) + (time_ps - real'(lanes.edge_time[lane][n])) / lanes.period_ps[lane])
+         + real'(offset_value[lane]);
+  endfunction
+
+  // Change the transmitter's slot period from the next symbol on
+  function automatic void set_tx_period(input real period_ps);
+    gen_base_x = gen_base_x + real'(gen_next - gen_base_j) * gen_rate;
+    tx_start_ps = symbol_start_time(gen_next);
+    gen_base_j = gen_next;
+    tx_period_ps = period_ps;
+  endfunction
+
+  // Lanes drift against clk_core and against each other, loop and lane tracking on
+  task automatic test_drift();
+    longint j0;
+    logic [31:0] data;
+    logic [31:0] drift_before [4];
+    logic [31:0] drift_after [4];
+    logic [31:0] track [4];
+    int trim [4];
+    int spread;
+    int drift_change;
+    watchdog_ns = 200000;
+
+    // Lane edges start 0.3 to 2.2 ns after clk_core's and pass it within 3,000 cycles
+    set_lanes(LANE_FAST_PS, LANE_FAST_PS, LANE_FAST_PS, LANE_FAST_PS, 0.3, 0.9, 1.6, 2.2);
+    gen_signal = 4;
+    gen_background = 300;
+    gen_spread = 24;
+    standard_start(1, 1, 8, 0);
+
+    align_absolute();
+    start_timed(lanes.period_ps[0], 0);
     gen_mute = 4'h0;
 
     // Part 1: every lane at +100 ppm
+    j0 = gen_base_j;
     wait_symbol(j0 + 160);
     for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_DRIFT, i), drift_before[i]);
 
@@ -796,7 +892,7 @@ module carabid_pcr_tb;
     for (int i = 0; i < 4; i++) begin
       reg_read(lane_reg(REG_LANE_DRIFT, i), drift_after[i]);
       reg_read(lane_reg(REG_LANE_TRACK, i), track[i]);
-      trim[i] = int'(signed'(track[i][11:0]));
+      trim[i] = int'(signed20(track[i]));
       $display("drift: lane %0d drift %0d then %0d slots, trim %0d", i, int'(signed'(drift_before[i][11:0])),
                int'(signed'(drift_after[i][11:0])), trim[i]);
     end
@@ -885,6 +981,9 @@ module carabid_pcr_tb;
       if (spacing < min_spacing) min_spacing = spacing;
     end
     $display("FIGURE min_word_spacing_cycles %0d", min_spacing);
+
+    // Events held behind a stalled close must fit in the FIFOs
+    check_overflow(fast ? "slip_fast" : "slip");
     if (!fast) window_edges();
   endtask
 
@@ -1083,15 +1182,14 @@ module carabid_pcr_tb;
     end
   endtask
 
-  // Restart one lane by the specification's procedure and check its alignment
-  task automatic restart_lane(input int lane, input logic [31:0] drift_old, input string label);
-    logic [31:0] data;
-    logic [31:0] drift_new;
-    longint values [4];
-    int shifts [4];
-    lane_time_t segment;
+  // A register value as a signed 20-bit number
+  function automatic longint signed20(input logic [31:0] value);
+    return longint'(signed'(value[19:0]));
+  endfunction
 
-    // Leave the lane out and reset it
+  // Restart step 1: leave the lane out and reset it
+  task automatic restart_reset(input int lane, input string label);
+    lane_time_t segment;
     reg_write(REG_RX_CTRL, rx_ctrl & ~(32'h10 << lane));
     reg_write(REG_RX_CTRL, rx_ctrl | (32'h100 << lane));
     reg_write(REG_RX_CTRL, rx_ctrl & ~(32'h100 << lane));
@@ -1102,18 +1200,42 @@ module carabid_pcr_tb;
 
     // Access in the first cycle after the reset ends
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {label, ": first access after the lane reset"});
-    wait_status(4 + lane, 1, 40, {label, ": lane_ready"});
+  endtask
 
-    // Offset from the drift, then enable
-    reg_read(lane_reg(REG_LANE_DRIFT, lane), drift_new);
+  // Restart step 1, second half: lane_ready, and the trim cleared by the reset
+  task automatic restart_ready(input int lane, input string label);
+    wait_status(4 + lane, 1, 40, {label, ": lane_ready"});
+    reg_expect(lane_reg(REG_LANE_TRACK, lane), 32'hFFFF_FFFF, 0, {label, ": LANE_TRACK after the lane reset"});
+  endtask
+
+  // Restart step 2: the offset from a running reference lane's offset, trim and drift
+  task automatic restart_offset(input int lane, input int reference, input string label);
+    logic [31:0] drift_reference;
+    logic [31:0] drift_lane;
+    logic [31:0] track_reference;
+    longint values [4];
+    reg_read(lane_reg(REG_LANE_DRIFT, reference), drift_reference);
+    reg_read(lane_reg(REG_LANE_DRIFT, lane), drift_lane);
+    reg_read(lane_reg(REG_LANE_TRACK, reference), track_reference);
     for (int i = 0; i < 4; i++) values[i] = offset_value[i];
-    values[lane] = offset_value[lane] - 256 * (longint'(signed'(drift_new[11:0])) - longint'(signed'(drift_old[11:0])));
-    $display("%s: lane %0d drift %0d before, %0d after its reset", label, lane, $signed(drift_old[11:0]),
-             $signed(drift_new[11:0]));
+    values[lane] = signed20(32'(offset_value[reference] + longint'(track_reference[19:0])
+                                + 256 * (longint'(drift_reference[11:0]) - longint'(drift_lane[11:0]))));
+    $display("%s: lane %0d drift %0d, reference lane %0d drift %0d and trim %0d: offset %0d", label, lane,
+             $signed(drift_lane[11:0]), reference, $signed(drift_reference[11:0]), signed20(track_reference),
+             values[lane]);
     write_offsets(4'(1 << lane), values);
+  endtask
+
+  // Restart one lane by steps 1 to 3 of the specification's procedure; a
+  // pulse symbol on the lane then measures how far off it is
+  task automatic restart_lane(input int lane, input string label);
+    int shifts [4];
+    restart_reset(lane, label);
+    restart_ready(lane, label);
+    restart_offset(lane, (lane + 1) % 4, label);
     reg_write(REG_RX_CTRL, rx_ctrl | (32'h10 << lane));
 
-    // The procedure leaves the lane within a slot
+    // Step 2 leaves the lane less than 2 slots off
     calibrate(4'(1 << lane), shifts);
     $display("%s: lane %0d is %0d slots off after the restart procedure", label, lane, shifts[lane]);
     check(shifts[lane] >= -1 && shifts[lane] <= 1,
@@ -1124,7 +1246,6 @@ module carabid_pcr_tb;
   // Each reset alone in mid-traffic
   task automatic test_resets();
     logic [31:0] data;
-    logic [31:0] drift_old;
     logic [31:0] count_a [4];
     logic [31:0] count_b [4];
     longint edge_index;
@@ -1156,8 +1277,7 @@ module carabid_pcr_tb;
     check(count_a[1][15:0] >= 2, $sformatf("lane 1 reserved count %0d before its reset", count_a[1][15:0]));
     gen_mute[1] = 1'b1;
     wait_quiet(4'b0010);
-    reg_read(lane_reg(REG_LANE_DRIFT, 1), drift_old);
-    restart_lane(1, drift_old, "resets");
+    restart_lane(1, "resets");
     gen_mute[1] = 1'b0;
     snapshot(count_a, count_b);
     check(count_a[1][15:0] == 0, $sformatf("lane 1 reserved count %0d after its reset", count_a[1][15:0]));
@@ -1229,35 +1349,39 @@ module carabid_pcr_tb;
       for (int k = 0; k < 14; k++) begin
         written = 32'(k + 1) & 32'h1F;
 
-        // Start a transfer and reset in its k-th cycle at a random point of the cycle
+        // Start a transfer and reset in its k-th cycle at a random point of the cycle.
+        // The reset runs beside the transfer as a join_none process: Verilator can
+        // split a long process between a fork and its join when it writes C++.
+        resets_done = 0;
         fork
-          begin
-            if (kind == 1) ahb.write(REG_IRQ_ENABLE, written);
-            else ahb.read(REG_LLR_CTRL, data);
-          end
           begin
             hclk_wait(k + 1);
             #(($urandom % 15000) / 1000.0);
             if (kind != 1) rst_n = 1'b0;
             if (kind != 0) hresetn = 1'b0;
+            core_released = (kind == 1);
             fork
-              begin
-                #30;
-                if (kind != 0) begin
-                  @(posedge hclk);
-                  #1;
-                  hresetn = 1'b1;
-                end
-              end
               begin
                 if (kind != 1) begin
                   #120;
                   rst_n = 1'b1;
                 end
+                core_released = 1;
               end
-            join
+            join_none
+            #30;
+            if (kind != 0) begin
+              @(posedge hclk);
+              #1;
+              hresetn = 1'b1;
+            end
+            wait (core_released);
+            resets_done = 1;
           end
-        join
+        join_none
+        if (kind == 1) ahb.write(REG_IRQ_ENABLE, written);
+        else ahb.read(REG_LLR_CTRL, data);
+        wait (resets_done);
 
         // The transfer ended with OKAY and correct data, or ERROR, or was abandoned by hresetn
         if (kind == 0) begin
@@ -1332,23 +1456,142 @@ module carabid_pcr_tb;
     for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_TRACK, i), track[i]);
     n = int'(symbol_count);
     check(sink.count() == n, $sformatf("reset_min: %0d LLR words for %0d closed windows", sink.count(), n));
+    model.track_enable = 1;
+    model.track_threshold = 255;
+    model.track_from_ps = track_start_ps;
     check_words("reset_min", 0, 0);
     check_decoded("reset_min", 0, gen_next - 1, 0);
-    model.compute_track(n, 255, 4'hF, track_start_ps);
-    for (int i = 0; i < 4; i++) begin
-      int expected;
-      expected = model.trims[4 * (n - 1) + i];
-      $display("reset_min: lane %0d trim %0d, model %0d", i, $signed(track[i][11:0]), expected);
-      check(track[i] == 32'(expected & 12'hFFF), $sformatf("reset_min: LANE_TRACK of lane %0d differs from the model", i));
-    end
+    check_trims("reset_min", track, n);
     check(model.trims[4 * (n - 1) + 1] <= -4, "reset_min: lane tracking made fewer than 4 steps");
     check_clean("reset_min");
+  endtask
+
+  // One register transfer that must end in OKAY after 6 to 12 wait states
+  task automatic okay_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                               input bit immediate, output logic [31:0] read_data, input string label);
+    watch_okay = 1;
+    ahb.transfer(write, address, write_data, 3'd2, 2'b10, immediate, read_data);
+    watch_okay = 0;
+    check(!ahb.last_abort && !ahb.last_error,
+          $sformatf("%s: %s of 0x%03h aborted %0d, error %0d", label, write ? "write" : "read", address, ahb.last_abort,
+                    ahb.last_error));
+    check(ahb.last_waits >= 6 && ahb.last_waits <= 12,
+          $sformatf("%s: %s of 0x%03h took %0d wait states", label, write ? "write" : "read", address, ahb.last_waits));
+  endtask
+
+  // Release hresetn a given time after an hclk edge, with a write in the first
+  // address phase after it, then a read back and a read of STATUS
+  task automatic hreset_release(input real release_ns, input logic [31:0] pattern, input string label);
+    localparam real HCLK_NS = 15.0;
+    logic [11:0] address;
+    logic [11:0] ignored;
+    logic [31:0] data;
+    real edge_ns;
+    address = lane_reg(REG_LANE_MASK_LO, 1);
+    ignored = lane_reg(REG_LANE_MASK_HI, 1);
+
+    // Assert at a random point of a cycle, with a write shown while hresetn is low
+    @(posedge hclk);
+    #(0.5 + ($urandom % 14000) / 1000.0);
+    hresetn = 1'b0;
+    ahb.hsel = 1'b1;
+    ahb.haddr = ignored;
+    ahb.htrans = 2'b10;
+    ahb.hwrite = 1'b1;
+    ahb.hsize = 3'd2;
+    ahb.hwdata = ~pattern;
+    watch_ahb_reset(3);
+
+    // Release, and show the write's address phase at once
+    @(posedge hclk);
+    edge_ns = $realtime;
+    #(release_ns);
+    hresetn = 1'b1;
+    $display("%s: hresetn released %0.3f ns after the hclk edge at %0.3f ns", label, $realtime - edge_ns, edge_ns);
+    bus_checked = 0;
+    fork
+      begin
+        #(HCLK_NS - release_ns - 0.2);
+        check(hsel === 1'b1 && htrans === 2'b10 && hwrite === 1'b1 && haddr === address,
+              $sformatf("%s: the write's address phase is not on the bus at the first edge after the release", label));
+        check(hreadyout === 1'b1 && hresp === 1'b0,
+              $sformatf("%s: hreadyout %b hresp %b just before the first edge after the release", label, hreadyout,
+                        hresp));
+        #0.4;
+        check(hreadyout === 1'b0 && hresp === 1'b0,
+              $sformatf("%s: no wait state after the address phase at the first edge (hreadyout %b hresp %b)", label,
+                        hreadyout, hresp));
+        bus_checked = 1;
+      end
+    join_none
+    okay_transfer(1, address, pattern, 1, data, {label, ": first write"});
+    wait (bus_checked);
+
+    // Read back, then STATUS
+    okay_transfer(0, address, '0, 0, data, {label, ": read back"});
+    check(data === (pattern & write_mask(address)),
+          $sformatf("%s: 0x%03h read 0x%08h after writing 0x%08h, expected 0x%08h", label, address, data, pattern,
+                    pattern & write_mask(address)));
+    okay_transfer(0, REG_STATUS, '0, 0, data, {label, ": STATUS"});
+    check((data & 32'h0000_07FF) === 32'h0000_00F0,
+          $sformatf("%s: STATUS 0x%08h, expected every lane ready and running, nothing busy", label, data));
+    check(irq === 1'b0, $sformatf("%s: irq high with IRQ_ENABLE 0", label));
+    $display("%s: write, read back and STATUS read done, STATUS 0x%08h", label, data);
+  endtask
+
+  // hresetn released at both ends of its allowed window, with the core in traffic
+  task automatic test_hreset_edge();
+    logic [11:0] address;
+    logic [11:0] ignored;
+    logic [31:0] data;
+    int words_before;
+    int words_during;
+    watchdog_ns = 100000;
+    set_lanes(LANE_FAST_PS, 7500.0, LANE_SLOW_PS, LANE_FAST_PS, 0.8, 2.5, 3.6, 5.7);
+    gen_signal = 3;
+    gen_background = 500;
+    gen_spread = 60;
+    standard_start(0, 0, 32);
+    wait_symbol(gen_next + 10);
+    address = lane_reg(REG_LANE_MASK_LO, 1);
+    ignored = lane_reg(REG_LANE_MASK_HI, 1);
+    reg_expect(address, 32'hFFFF_FFFF, reset_value(address), "hreset_edge: mask register before the resets");
+
+    // Latest release that meets the input timing, then right after the edge
+    hreset_release(8.2, 32'hA5C3_0F96, "hreset_edge latest");
+    wait_symbol(gen_next + 3);
+    hreset_release(0.001, 32'h3C5A_F00F, "hreset_edge earliest");
+
+    // hresetn alone for ten symbols: words keep coming and the registers keep their values
+    words_before = sink.count();
+    @(posedge hclk);
+    #(($urandom % 15000) / 1000.0);
+    hresetn = 1'b0;
+    watch_ahb_reset(100);
+    words_during = sink.count() - words_before;
+    $display("hreset_edge: %0d LLR words while hresetn was low for 100 hclk cycles", words_during);
+    check(words_during >= 8, $sformatf("only %0d LLR words while hresetn was low for 10 symbols", words_during));
+    @(posedge hclk);
+    #8.2;
+    hresetn = 1'b1;
+    okay_transfer(0, REG_ID, '0, 1, data, "hreset_edge: ID at the first edge");
+    check(data === ID_VALUE, $sformatf("hreset_edge: ID read 0x%08h at the first edge after hresetn", data));
+    reg_expect(address, 32'hFFFF_FFFF, 32'h3C5A_F00F, "hreset_edge: mask register after hresetn alone");
+    reg_expect(ignored, 32'hFFFF_FFFF, reset_value(ignored), "hreset_edge: write shown during hresetn");
+    reg_expect(REG_RX_CTRL, 32'hFFFF_FFFF, rx_ctrl, "hreset_edge: RX_CTRL after hresetn");
+    reg_expect(REG_LOOP_CTRL, 32'hFFFF_FFFF, loop_ctrl, "hreset_edge: LOOP_CTRL after hresetn");
+
+    // Every word of the epoch against the model
+    wait_symbol(gen_next + 5);
+    gen_lanes = 4'h0;
+    wait_word(sink.count() + 4, "hreset_edge");
+    check_words("hreset_edge", 0, 0);
+    check_clean("hreset_edge");
   endtask
 
   // A lane clock stops and restarts; the others keep working
   task automatic test_lane_stop();
     logic [31:0] data;
-    logic [31:0] drift_old;
     logic [31:0] dropped_before;
     longint stop_ps;
     longint fold_start_ps;
@@ -1371,7 +1614,6 @@ module carabid_pcr_tb;
     fold_start_ps = now_ps();
     gen_mute = 4'h0;
     wait_symbol(gen_next + 20);
-    reg_read(lane_reg(REG_LANE_DRIFT, 2), drift_old);
 
     // Events at the last three edges and on the pins while the clock is stopped
     #(($urandom % 7000) / 1000.0);
@@ -1432,7 +1674,7 @@ module carabid_pcr_tb;
     reg_expect(REG_FOLD_DROPPED, 32'hFFFF_FFFF, dropped_before, "lane_stop: FOLD_DROPPED");
 
     // Restart procedure
-    restart_lane(2, drift_old, "lane_stop");
+    restart_lane(2, "lane_stop");
     reg_read(REG_STATUS, data);
     check(data[2] == 0, "STATUS.lane_stopped still set after the restart");
     reg_write(REG_IRQ_STATUS, 32'h2);
@@ -1626,6 +1868,9 @@ module carabid_pcr_tb;
     end
     reg_read(REG_IRQ_STATUS, data);
     check(data[3], "IRQ_STATUS.fold_drop not set");
+
+    // Lanes a few slots apart at half rate lose nothing in their FIFOs
+    check_overflow("fold");
 
     // Bin reads during a core reset, and the bins survive it
     wait_word(sink.count() + 2, "fold");
@@ -1981,12 +2226,608 @@ module carabid_pcr_tb;
     check_words("regs", 0, 0);
   endtask
 
-  // Select the run
-  initial begin
-    core_cycles = 0;
-    release_cycle = 0;
-    error_count = 0;
-    clocks_on = 0;
+  // First window whose close comes after a wall time, judged from the LLR
+  // words, each of which the link shows about 20 cycles after its close
+  function automatic longint close_after(input longint time_ps);
+    for (int w = 0; w < sink.count(); w++)
+      if (sink.valid_times_ps[w] - 20 * 7500 > time_ps) return w;
+    return sink.count();
+  endfunction
+
+  // Lane tracking on with the lanes quiet; the events sampled from here on count
+  task automatic track_on(input int threshold);
+    wait_quiet(4'hF);
+    reg_write(REG_RX_CTRL, rx_ctrl | 32'h2);
+    model.track_enable = 1;
+    model.track_threshold = threshold;
+    model.track_from_ps = now_ps();
+  endtask
+
+  // Each lane sits within a quarter slot of the mean of the lanes, at its
+  // present trim. The mean's own place against the transmitter is shown:
+  // lane tracking leaves it to the shared loop.
+  task automatic check_alignment(input string label);
+    logic [31:0] track;
+    real error [4];
+    real mean;
+    string line;
+    line = "";
+    mean = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(lane_reg(REG_LANE_TRACK, i), track);
+      error[i] = lane_raw_at(i, real'(now_ps())) + real'(signed20(track)) - transmitter_raw(real'(now_ps()));
+      mean += error[i] / 4.0;
+      line = {line, $sformatf("  lane %0d trim %0d", i, signed20(track))};
+    end
+    for (int i = 0; i < 4; i++) begin
+      line = {line, $sformatf("  lane %0d %0.0f", i, error[i] - mean)};
+      check(error[i] - mean >= -64.0 && error[i] - mean <= 64.0,
+            $sformatf("%s: lane %0d lies %0.0f/256 slot from the mean of the lanes", label, i, error[i] - mean));
+    end
+    $display("%s: cycle %0d%s, mean %0.0f from the transmitter", label, core_cycles, line, mean);
+  endtask
+
+  // Let traffic run, reading the trims and the alignment at every step
+  task automatic follow(input string label, input int cycles, input int step);
+    for (int c = 0; c < cycles; c += step) begin
+      core_wait(step);
+      check_alignment(label);
+    end
+  endtask
+
+  // Clear every lane_enable so that no window closes, then read the count and the trims
+  task automatic hold_closes(output int n, output logic [31:0] track [4], input string label);
+    logic [31:0] symbol_count;
+    reg_write(REG_RX_CTRL, rx_ctrl & ~32'hF0);
+    core_wait(40);
+    reg_read(REG_SYMBOL_COUNT, symbol_count);
+    for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_TRACK, i), track[i]);
+    n = int'(symbol_count);
+    check(sink.count() == n, $sformatf("%s: %0d LLR words for %0d closed windows", label, sink.count(), n));
+  endtask
+
+  // Lanes at +100, +100, -100 and -100 ppm for 90,000 cycles: the trims pass
+  // the old end stop of 2,047 and keep every lane in its slot, across a
+  // fall and rise of RX_CTRL.enable
+  task automatic test_track_long();
+    logic [31:0] track [4];
+    logic [31:0] kept [4];
+    int accumulator [4];
+    int n;
+    watchdog_ns = 1000000;
+    set_lanes(LANE_FAST_PS, LANE_FAST_PS, LANE_SLOW_PS, LANE_SLOW_PS, 0.4, 1.7, 2.9, 5.1);
+    gen_signal = 4;
+    gen_background = 0;
+    gen_spread = 24;
+
+    // Four photons a symbol on four lanes allow a threshold of 15
+    standard_start(0, 0, 15, 0);
+    align_absolute();
+    track_on(15);
+    start_timed(7500.0, 0);
+    gen_mute = 4'h0;
+    follow("track_long", 45000, 9000);
+
+    // Drain the link, then let enable fall
+    gen_mute = 4'hF;
+    wait_quiet(4'hF);
+    reg_write(REG_RX_CTRL, rx_ctrl & ~32'h1);
+    model.epoch_end_ps = now_ps();
+    core_wait(40);
+    begin
+      logic [31:0] symbol_count;
+      reg_read(REG_SYMBOL_COUNT, symbol_count);
+      n = int'(symbol_count);
+    end
+    check(sink.count() == n, $sformatf("track_long: %0d LLR words for %0d closed windows", sink.count(), n));
+    for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_TRACK, i), track[i]);
+    check_words("track_long first half", 0, 0);
+    check_trims("track_long first half", track, n);
+    check_decoded("track_long first half", gen_base_j + 2, gen_next - 1, 0);
+    for (int i = 0; i < 4; i++) accumulator[i] = model.accumulators[4 * (n - 1) + i];
+
+    // Enable rises again: every lane keeps its trim
+    plan_only.delete();
+    tx_symbol.delete();
+    tx_lanes.delete();
+    enable_rx(1);
+    for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_TRACK, i), kept[i]);
+    for (int i = 0; i < 4; i++) begin
+      check(kept[i] == track[i], $sformatf("track_long: lane %0d trim %0d before enable fell, %0d after it rose", i,
+                                           signed20(track[i]), signed20(kept[i])));
+      model.trim_start[i] = int'(signed20(track[i]));
+      model.accumulator_start[i] = accumulator[i];
+    end
+    model.track_enable = 1;
+    model.track_threshold = 15;
+    $display("track_long: enable fell and rose after %0d windows, trims kept: %0d %0d %0d %0d", n, signed20(kept[0]),
+             signed20(kept[1]), signed20(kept[2]), signed20(kept[3]));
+
+    // Symbols start on the new windows
+    start_generator();
+    gen_mute = 4'hF;
+    start_timed(7500.0, int'(signed20(track[0])));
+    gen_mute = 4'h0;
+    follow("track_long", 45000, 9000);
+
+    // Every word and trim of the second half against the model
+    gen_lanes = 4'h0;
+    wait_quiet(4'hF);
+    wait_word(sink.count() + 4, "track_long");
+    hold_closes(n, track, "track_long");
+    check_words("track_long second half", 0, 0);
+    check_trims("track_long second half", track, n);
+    check_decoded("track_long second half", gen_base_j + 2, gen_next - 1, 0);
+
+    // Past the old end stop of 2,047 in both directions
+    check(signed20(track[0]) < -2047 && signed20(track[1]) < -2047 && signed20(track[2]) > 2047
+          && signed20(track[3]) > 2047, "track_long: a trim did not pass 2,047");
+    check_clean("track_long");
+  endtask
+
+  // Where four consecutive slots, modulo 20, hold the fewest counts
+  function automatic int guard_start(input int slots [20]);
+    int best;
+    int best_sum;
+    best = 0;
+    best_sum = -1;
+    for (int s = 0; s < 20; s++) begin
+      int sum;
+      sum = 0;
+      for (int k = 0; k < 4; k++) sum += slots[(s + k) % 20];
+      if (best_sum < 0 || sum < best_sum) begin
+        best = s;
+        best_sum = sum;
+      end
+    end
+    return best;
+  endfunction
+
+  // Read a lane's symbol-mode fold bins as 20 slot sums
+  task automatic fold_slots(input int lane, output int slots [20]);
+    logic [31:0] data;
+    for (int s = 0; s < 20; s++) begin
+      slots[s] = 0;
+      for (int q = 0; q < 8; q++) begin
+        reg_read((lane < 2 ? FOLD_BANK0 : FOLD_BANK1) + 12'(4 * (8 * s + q)), data);
+        slots[s] += int'(data);
+      end
+    end
+  endtask
+
+  // The model's symbol-mode slot sums of one lane over a time range
+  task automatic model_slots(input int lane, input longint from_ps, input longint to_ps, output int slots [20]);
+    int bank [2][256];
+    model.words = lanes.log_words;
+    model.compute(sink.count() + 4);
+    model.fold_counts(1, 4'(1 << lane), from_ps, to_ps, bank);
+    for (int s = 0; s < 20; s++) begin
+      slots[s] = 0;
+      for (int q = 0; q < 8; q++) slots[s] += bank[lane / 2][8 * s + q];
+    end
+  endtask
+
+  function automatic bit same_slots(input int a [20], input int b [20]);
+    for (int s = 0; s < 20; s++) if (a[s] != b[s]) return 0;
+    return 1;
+  endfunction
+
+  function automatic string slot_text(input int slots [20]);
+    string text;
+    text = "";
+    for (int s = 0; s < 20; s++) text = {text, $sformatf(" %0d", slots[s])};
+    return text;
+  endfunction
+
+  // Lanes at +100, +100, -100 and -100 ppm; lane 2's clock stops after 30,000
+  // cycles and the lane is restarted by the specification's procedure, its
+  // last step on data traffic with the fold histogram in symbol mode
+  task automatic test_restart();
+    localparam int LANE = 2;
+    logic [31:0] data;
+    logic [31:0] track [4];
+    longint last_edge;
+    longint grid;
+    longint stop_ps;
+    longint reset_ps;
+    longint enable_ps;
+    longint fold_start_ps;
+    longint fold_end_ps;
+    longint estimate;
+    longint values [4];
+    longint aligned_j;
+    int rtl_slots [20];
+    int expected_slots [20];
+    int late_slots;
+    int shift;
+    int words_before;
+    int n;
+    lane_window_t clear;
+    watchdog_ns = 700000;
+    set_lanes(LANE_FAST_PS, LANE_FAST_PS, LANE_SLOW_PS, LANE_SLOW_PS, 0.6, 2.2, 3.3, 4.9);
+    gen_signal = 4;
+    gen_background = 0;
+    gen_spread = 24;
+    standard_start(0, 0, 15, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    align_absolute();
+    track_on(15);
+    start_timed(7500.0, 0);
+    gen_mute = 4'h0;
+    follow("restart", 30000, 10000);
+
+    // Lane 2's clock stops; the words of its last two edges are lost
+    @(posedge lane_clk[LANE]);
+    last_edge = lanes.edge_count[LANE] + 1;
+    while (lanes.edge_count[LANE] <= last_edge) @(posedge lane_clk[LANE]);
+    lanes.running[LANE] = 0;
+    gen_mute[LANE] = 1'b1;
+    @(negedge lane_clk[LANE]);
+    lanes.pending[LANE].delete();
+    lanes.timed[LANE].delete();
+    stop_ps = now_ps();
+    check(lanes.edge_count[LANE] == last_edge + 1, "restart: lane 2 stopped after the wrong edge");
+    words_before = sink.count();
+    wait_status(LANE, 1, 30, "restart: lane_stopped");
+    reg_read(REG_IRQ_STATUS, data);
+    check(data[1], "restart: IRQ_STATUS.lane_stopped not set");
+    core_wait(1500);
+    check(sink.count() - words_before >= 50, $sformatf("restart: only %0d LLR words in 1,500 cycles with lane 2 stopped",
+                                                       sink.count() - words_before));
+
+    // The clock returns on its own grid
+    grid = longint'((real'(now_ps()) - lanes.first_edge_ps[LANE]) / lanes.period_ps[LANE]) + 2;
+    lanes.restart_ps[LANE] = lanes.first_edge_ps[LANE] + real'(grid) * lanes.period_ps[LANE];
+    lanes.running[LANE] = 1;
+    core_wait(30);
+    for (int k = lanes.log_words.size() - 1; k >= 0; k--)
+      if (lanes.log_words[k].lane == LANE && lanes.log_words[k].edge_index >= last_edge - 1) lanes.log_words.delete(k);
+
+    // Steps 1 to 3 with lane 0 as the reference
+    $display("restart: lane 2 stopped at cycle %0d, restart procedure from cycle %0d", core_cycles - (now_ps() - stop_ps) / 7500,
+             core_cycles);
+    reset_ps = now_ps();
+    restart_reset(LANE, "restart");
+    restart_ready(LANE, "restart");
+    // Lane 0 was loaded with the time base plus 3 at power-up, which dates the time base
+    estimate = core_cycles - release_cycle + (true_k[0] - phys_k[0]) - (lanes.edge_count[LANE] - 1);
+    restart_offset(LANE, 0, "restart");
+    reg_write(REG_RX_CTRL, rx_ctrl | (32'h10 << LANE));
+    enable_ps = now_ps();
+
+    // Step 4: lane 2 alone in symbol mode for 200 symbols of data
+    fold_clear(32'h0000_0041);
+    fold_start_ps = now_ps();
+    gen_mute[LANE] = 1'b0;
+    wait_symbol(gen_next + 200);
+    gen_mute[LANE] = 1'b1;
+    wait_quiet(4'(1 << LANE));
+    fold_end_ps = now_ps();
+    fold_slots(LANE, rtl_slots);
+    late_slots = guard_start(rtl_slots) - 16;
+    if (late_slots < -10) late_slots += 20;
+    if (late_slots > 9) late_slots -= 20;
+    $display("restart: step 4 slot sums%s, guard from slot %0d, lane 2 lands %0d slots late", slot_text(rtl_slots),
+             (16 + late_slots + 20) % 20, late_slots);
+    for (int i = 0; i < 4; i++) values[i] = offset_value[i];
+    values[LANE] = signed20(32'(offset_value[LANE] - 256 * late_slots));
+    write_offsets(4'(1 << LANE), values);
+
+    // The model: lane 2 out of the closes from its stop to its enable, trim cleared by its reset
+    model.running_from[close_after(stop_ps)] = 4'b1011;
+    model.running_from[close_after(enable_ps)] = 4'hF;
+    clear.lane = LANE;
+    clear.window = close_after(reset_ps);
+    model.trim_clears.push_back(clear);
+
+    // Lane 2's reloaded time: the reload rule, then the step 4 bins
+    set_lane_time(LANE, estimate);
+    model_slots(LANE, fold_start_ps, fold_end_ps, expected_slots);
+    shift = guard_start(rtl_slots) - guard_start(expected_slots);
+    if (shift < -10) shift += 20;
+    if (shift > 9) shift -= 20;
+    true_k[LANE] = estimate + shift;
+    set_lane_time(LANE, true_k[LANE]);
+    model_slots(LANE, fold_start_ps, fold_end_ps, expected_slots);
+    $display("restart: reloaded lane time %0d slots from the reload rule's estimate", shift);
+    check(shift >= -3 && shift <= 3, $sformatf("restart: lane 2 reloaded %0d slots from the time base plus 3", shift));
+    check(same_slots(expected_slots, rtl_slots), $sformatf("restart: step 4 slot sums%s, model%s", slot_text(rtl_slots),
+                                                 slot_text(expected_slots)));
+
+    // After step 4 the guard slots of lane 2 stay empty
+    fold_clear(32'h0000_0041);
+    fold_start_ps = now_ps();
+    aligned_j = gen_next + 1;
+    gen_mute[LANE] = 1'b0;
+    wait_symbol(gen_next + 100);
+    gen_mute[LANE] = 1'b1;
+    wait_quiet(4'(1 << LANE));
+    fold_end_ps = now_ps();
+    fold_slots(LANE, rtl_slots);
+    model_slots(LANE, fold_start_ps, fold_end_ps, expected_slots);
+    $display("restart: slot sums after step 4%s", slot_text(rtl_slots));
+    check(rtl_slots[16] + rtl_slots[17] + rtl_slots[18] + rtl_slots[19] == 0,
+          "restart: lane 2 events in the guard slots after the restart");
+    check(rtl_slots[0] + rtl_slots[15] > 0, "restart: no lane 2 events in slots 0 and 15 after the restart");
+    check(same_slots(expected_slots, rtl_slots), $sformatf("restart: slot sums after step 4%s, model%s", slot_text(rtl_slots),
+                                                 slot_text(expected_slots)));
+
+    // Tracking takes the restarted lane along with the others
+    gen_mute[LANE] = 1'b0;
+    follow("restart", 10000, 5000);
+    gen_lanes = 4'h0;
+    wait_quiet(4'hF);
+    wait_word(sink.count() + 4, "restart");
+    hold_closes(n, track, "restart");
+    check_words("restart", 0, 0);
+    check_trims("restart", track, n);
+    check_decoded("restart", aligned_j, gen_next - 1, 0);
+    check_clean("restart");
+  endtask
+
+  // A lane whose clock stops again between lane_ready and its enable is
+  // marked stopped 16 cycles after the enable, and the closes go on
+  task automatic test_enable_dead();
+    localparam int LANE = 2;
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint grid;
+    longint enable_start_ps;
+    longint enable_end_ps;
+    longint rise_cycles;
+    int words_before;
+    watchdog_ns = 200000;
+    set_lanes(LANE_FAST_PS, LANE_FAST_PS, LANE_FAST_PS, LANE_FAST_PS, 1.1, 2.7, 3.5, 6.2);
+    standard_start(0, 0, 32);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    wait_symbol(gen_next + 20);
+
+    // Lane 2's clock stops, quiet, and the lane is marked stopped
+    gen_mute[LANE] = 1'b1;
+    wait_quiet(4'(1 << LANE));
+    lanes.running[LANE] = 0;
+    wait_status(LANE, 1, 30, "enable_dead: lane_stopped");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    hclk_wait(8);
+    check(irq === 1'b0, "enable_dead: irq still high after clearing IRQ_STATUS.lane_stopped");
+
+    // Step 1 with the clock back
+    restart_reset(LANE, "enable_dead");
+    grid = longint'((real'(now_ps()) - lanes.first_edge_ps[LANE]) / lanes.period_ps[LANE]) + 2;
+    lanes.restart_ps[LANE] = lanes.first_edge_ps[LANE] + real'(grid) * lanes.period_ps[LANE];
+    lanes.running[LANE] = 1;
+    restart_ready(LANE, "enable_dead");
+
+    // The clock stops again before step 2
+    core_wait(10);
+    lanes.running[LANE] = 0;
+    $display("enable_dead: lane 2 ready, its clock stopped again at cycle %0d", core_cycles);
+    restart_offset(LANE, 0, "enable_dead");
+    reg_read(REG_SYMBOL_COUNT, count_before);
+    words_before = sink.count();
+
+    // Step 3: the enable, then the stop within 16 cycles and its interrupt
+    irq_rise_ps = 0;
+    reg_write(REG_RX_CTRL, rx_ctrl | (32'h10 << LANE));
+    enable_start_ps = ahb.last_start_ps;
+    enable_end_ps = ahb.last_end_ps;
+    wait_status(LANE, 1, 3, "enable_dead: lane_stopped after the enable");
+    reg_read(REG_IRQ_STATUS, data);
+    check(data[1], "enable_dead: IRQ_STATUS.lane_stopped not set after the enable");
+    core_wait(300);
+    rise_cycles = (irq_rise_ps - enable_end_ps) / 7500;
+    $display("enable_dead: enable written from %0d to %0d ps, irq rose at %0d ps", enable_start_ps, enable_end_ps,
+             irq_rise_ps);
+
+    // 16 empty cycles from the enable, the status bit, and the interrupt's synchronizer of 2 to 3 hclk cycles
+    check(irq_rise_ps >= enable_start_ps + 16 * 7500,
+          $sformatf("enable_dead: irq rose %0d ps after the enable write began", irq_rise_ps - enable_start_ps));
+    check(irq_rise_ps > 0 && irq_rise_ps <= enable_end_ps + 24 * 7500,
+          $sformatf("enable_dead: irq rose %0d cycles after the enable write ended", rise_cycles));
+
+    // The closes go on
+    reg_read(REG_SYMBOL_COUNT, count_after);
+    $display("enable_dead: SYMBOL_COUNT %0d before the enable, %0d after; %0d LLR words", count_before, count_after,
+             sink.count() - words_before);
+    check(count_after - count_before >= 12, "enable_dead: closes stopped after the enable of the dead lane");
+    check(sink.count() - words_before >= 12, "enable_dead: LLR words stopped after the enable of the dead lane");
+
+    // Every word against the model
+    wait_symbol(gen_next + 20);
+    gen_lanes = 4'h0;
+    wait_word(sink.count() + 4, "enable_dead");
+    check_words("enable_dead", 0, 0);
+    reg_expect(lane_reg(REG_LANE_LATE, 0), 32'hFFFF, 0, "enable_dead: LANE_LATE");
+    reg_expect(REG_LLR_DROPPED, 32'hFFFF_FFFF, 0, "enable_dead: LLR_DROPPED");
+    check_overflow("enable_dead");
+  endtask
+
+  // Phase bins of one lane in fold phase mode against the model: the same
+  // events, spread over the model's phases within the trim tolerance, and
+  // all within a quarter slot of the slot centre
+  task automatic check_phase_bins(input string label, input int lane, input longint from_ps, input longint to_ps);
+    logic [31:0] data;
+    int bank [2][256];
+    int total;
+    int expected_total;
+    int low;
+    int high;
+    int expected_low;
+    int expected_high;
+    model.words = lanes.log_words;
+    model.compute(sink.count() + 4);
+    model.fold_counts(0, 4'(1 << lane), from_ps, to_ps, bank);
+    total = 0;
+    expected_total = 0;
+    low = 256;
+    high = -1;
+    expected_low = 256;
+    expected_high = -1;
+    for (int b = 0; b < 256; b++) begin
+      reg_read((lane < 2 ? FOLD_BANK0 : FOLD_BANK1) + 12'(4 * b), data);
+      total += int'(data);
+      expected_total += bank[lane / 2][b];
+      if (data != 0 && b < low) low = b;
+      if (data != 0) high = b;
+      if (bank[lane / 2][b] != 0 && b < expected_low) expected_low = b;
+      if (bank[lane / 2][b] != 0) expected_high = b;
+    end
+    $display("%s: lane %0d phases %0d to %0d in %0d events, model %0d to %0d in %0d", label, lane, low, high, total,
+             expected_low, expected_high, expected_total);
+    check(total == expected_total && total > 0, $sformatf("%s: %0d events in the phase bins, model %0d", label, total,
+                                                           expected_total));
+    check(low >= expected_low - TRIM_TOLERANCE && high <= expected_high + TRIM_TOLERANCE,
+          $sformatf("%s: phases %0d to %0d, model %0d to %0d", label, low, high, expected_low, expected_high));
+    check(low >= 64 && high < 192, $sformatf("%s: lane %0d left the centre quarters of its slot", label, lane));
+  endtask
+
+  // Two photons a lane a symbol, lanes at +100, -100, 0 and 0 ppm, then with
+  // lanes 2 and 3 at -100 ppm, so that lane 0 is 150 ppm from the mean
+  task automatic test_track_low_signal();
+    localparam int THRESHOLD = 7;
+    logic [31:0] track [4];
+    longint fold_start_ps;
+    longint fold_end_ps [2];
+    longint phase_start_ps [2];
+    real mean_frequency;
+    int n;
+    watchdog_ns = 600000;
+    set_lanes(LANE_FAST_PS, LANE_SLOW_PS, 7500.0, 7500.0, 0.8, 2.0, 3.2, 4.4);
+    gen_signal = 2;
+    gen_background = 0;
+    gen_spread = 2;
+
+    // The specification's rule for 4 lanes and 2 photons: 1.30 * 3 * 2 = 7.8
+    standard_start(0, 0, THRESHOLD, 0);
+    align_absolute();
+    track_on(THRESHOLD);
+    start_timed(7500.0, 0);
+    fold_clear(32'h0000_0010);
+    phase_start_ps[0] = now_ps();
+    gen_mute = 4'h0;
+    follow("track_low_signal", 15000, 5000);
+
+    // Stop folding lane 0 while it is quiet
+    gen_mute[0] = 1'b1;
+    wait_quiet(4'b0001);
+    reg_write(REG_FOLD_CTRL, 32'h0000_0000);
+    fold_end_ps[0] = now_ps();
+    gen_mute[0] = 1'b0;
+    check_phase_bins("track_low_signal at +100, -100, 0, 0 ppm", 0, phase_start_ps[0], fold_end_ps[0]);
+
+    // Lanes 2 and 3 at -100 ppm, the transmitter at the lanes' mean rate
+    lanes.period_ps[2] = LANE_SLOW_PS;
+    lanes.period_ps[3] = LANE_SLOW_PS;
+    mean_frequency = (1.0 / LANE_FAST_PS + 3.0 / LANE_SLOW_PS) / 4.0;
+    set_tx_period(1.0 / mean_frequency);
+    gen_mute[0] = 1'b1;
+    wait_quiet(4'b0001);
+    fold_clear(32'h0000_0010);
+    phase_start_ps[1] = now_ps();
+    gen_mute[0] = 1'b0;
+    follow("track_low_signal", 20000, 5000);
+    gen_mute[0] = 1'b1;
+    wait_quiet(4'b0001);
+    fold_end_ps[1] = now_ps();
+    reg_write(REG_FOLD_CTRL, 32'h0000_0000);
+
+    // Every word and trim against the model
+    gen_lanes = 4'h0;
+    wait_quiet(4'hF);
+    wait_word(sink.count() + 4, "track_low_signal");
+    hold_closes(n, track, "track_low_signal");
+    check_words("track_low_signal", 0, 0);
+    check_trims("track_low_signal", track, n);
+    check_decoded("track_low_signal", gen_base_j + 2, gen_next - 1, 0);
+    check_phase_bins("track_low_signal at +100, -100, -100, -100 ppm", 0, phase_start_ps[1], fold_end_ps[1]);
+    check_clean("track_low_signal");
+  endtask
+
+  // Lane 3, sending an event in every cycle, stops two edges before its
+  // entry would complete the close of window m, while lanes 0 to 2 start a
+  // burst of one event a cycle with 17 events for slot 0 of window m+2,
+  // which wait at their FIFO heads until lane 3 is marked stopped
+  task automatic test_depth_stop_burst();
+    localparam int LANE = 3;
+    logic [31:0] data;
+    logic [31:0] count_a [4];
+    logic [31:0] count_b [4];
+    longint m;
+    longint closing_time;
+    longint last_edge;
+    longint stop_ps;
+    longint burst_raw;
+    watchdog_ns = 200000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.5, 2.1, 3.8, 5.6);
+    gen_signal = 3;
+    gen_background = 300;
+    gen_spread = 16;
+    standard_start(0, 0, 32);
+    wait_symbol(gen_next + 20);
+
+    // Lane 3 alone, an event in every cycle
+    gen_mute = 4'b0111;
+    gen_saturate = 4'b1000;
+    gen_saturate_percent = 100;
+    wait_quiet(4'b0111);
+    m = current_window() + 6;
+
+    // The entry that would close window m carries lane time R[m+1]/256 + MAX_AGE + 1
+    closing_time = (r0 + SYMBOL_RAW * (m + 1) - offset_value[LANE]) / 256 + MAX_AGE + 1;
+    last_edge = closing_time - true_k[LANE] + 1;
+
+    // Lanes 0 to 2: 17 photons at the start of window m+2 and one in each of
+    // the next 23 slots, reported one a cycle for 40 cycles
+    burst_raw = r0 + SYMBOL_RAW * (m + 2);
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < 17; k++)
+        emit_raw(i, burst_raw + 64 * (k % 4) + 8 * i + 4);
+      for (int k = 1; k <= 23; k++)
+        emit_raw(i, burst_raw + 256 * k + 128 + 8 * i);
+    end
+    $display("depth_stop_burst: window %0d, lane 3 stops after its edge at lane time %0d, burst at raw %0d", m,
+             (last_edge + true_k[LANE]) & 12'hFFF, burst_raw);
+
+    // Stop lane 3 after that edge
+    while (lanes.edge_count[LANE] <= last_edge) @(posedge lane_clk[LANE]);
+    lanes.running[LANE] = 0;
+    @(negedge lane_clk[LANE]);
+    stop_ps = now_ps();
+    gen_saturate = 4'h0;
+    gen_mute[LANE] = 1'b1;
+    lanes.pending[LANE].delete();
+    check(lanes.edge_count[LANE] == last_edge + 1, "depth_stop_burst: lane 3 stopped after the wrong edge");
+    for (int k = lanes.log_words.size() - 1; k >= 0; k--)
+      if (lanes.log_words[k].lane == LANE && lanes.log_words[k].edge_index >= last_edge - 1) lanes.log_words.delete(k);
+
+    // The close of m waits for lane 3 to be marked stopped
+    wait_word(m + 6, "depth_stop_burst");
+    $display("depth_stop_burst: LLR word of window %0d %0d cycles after lane 3's clock stopped, word %0d %0d cycles before",
+             m, (sink.valid_times_ps[m] - stop_ps) / 7500, m - 1, (stop_ps - sink.valid_times_ps[m - 1]) / 7500);
+    check(sink.valid_times_ps[m] >= stop_ps + 8 * 7500, "depth_stop_burst: window m closed before lane 3 was stopped");
+    reg_read(REG_STATUS, data);
+    check(data[LANE], "depth_stop_burst: lane 3 not marked stopped");
+
+    // Every event kept: overflow counts and the words of the burst
+    snapshot(count_a, count_b);
+    $display("depth_stop_burst: FIFO overflow counts of lanes 0 to 2: %0d %0d %0d", count_b[0][31:16], count_b[1][31:16],
+             count_b[2][31:16]);
+    for (int i = 0; i < 3; i++)
+      check(count_b[i][31:16] == 0, $sformatf("depth_stop_burst: lane %0d FIFO overflow count %0d", i, count_b[i][31:16]));
+    gen_mute = 4'b1000;
+    wait_symbol(gen_next + 10);
+    gen_lanes = 4'h0;
+    wait_word(sink.count() + 4, "depth_stop_burst");
+    check_words("depth_stop_burst", 0, 0);
+    $display("depth_stop_burst: window %0d slot 0 holds %0d events in the model, word 0x%08h, model 0x%08h", m + 2,
+             model.slot_counts[20 * (m + 2)], sink.words[m + 2], model.expected[m + 2]);
+    check(model.slot_counts[20 * (m + 2)] == 51, "depth_stop_burst: the model does not place the 51 burst events");
+    for (int i = 0; i < 4; i++) reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 0, "depth_stop_burst: LANE_LATE");
+  endtask
+
+  // Bench settings that every scenario starts from
+  function automatic void bench_defaults();
     gen_on = 0;
     gen_timed = 0;
     gen_next = 0;
@@ -2016,31 +2857,184 @@ module carabid_pcr_tb;
       true_k[i] = 0;
       offset_value[i] = 0;
     end
+    plan_only.delete();
+    plan_symbol.delete();
+    tx_symbol.delete();
+    tx_lanes.delete();
     model = new();
+    watchdog_ns = 400000;
+    scenario_start_ns = $realtime;
+  endfunction
+
+  // Park the lane clocks, hold both resets and forget the last scenario.
+  // The next scenario's lane edges start on a clk_core edge, as at time 0.
+  task automatic next_scenario();
+    gen_on = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int i = 0; i < 4; i++) lanes.running[i] = 0;
+    #20;
+    lanes.clear();
+    sink.clear();
+    sink.ready_mode = 0;
+    sink.accept_limit = -1;
+    bench_defaults();
+    origin_ps = 7500.0 * real'(longint'($realtime * 1000.0 / 7500.0) + 2);
+  endtask
+
+  // Split a comma-separated list of scenarios
+  function automatic void split_scenarios(input string list);
+    int first;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > first) scenarios.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+  endfunction
+
+  // Every scenario waits in a process of its own. Verilator inlines a
+  // process's tasks into one function, and one process for all of them
+  // takes many minutes to compile.
+  int active = -1;
+  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst"};
+
+  initial begin
+    wait (active == 0);
+    test_workload();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 1);
+    test_drift();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 2);
+    test_slip(0);
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 3);
+    test_slip(1);
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 4);
+    test_backpressure();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 5);
+    test_resets();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 6);
+    test_reset_min();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 7);
+    test_hreset_edge();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 8);
+    test_lane_stop();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 9);
+    test_fold();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 10);
+    test_late();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 11);
+    test_regs();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 12);
+    test_track_long();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 13);
+    test_restart();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 14);
+    test_enable_dead();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 15);
+    test_track_low_signal();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 16);
+    test_depth_stop_burst();
+    active = -1;
+  end
+
+  // Select the run: one scenario or several in turn
+  initial begin
+    core_cycles = 0;
+    release_cycle = 0;
+    error_count = 0;
+    clocks_on = 0;
+    watch_okay = 0;
+    origin_ps = 0.0;
+    active = -1;
+    bench_defaults();
     rst_n = 1'b0;
     hresetn = 1'b0;
     test_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    watchdog_ns = 400000;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.5;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    $display("test %s, clk_core period %0.3f ns", test_name, core_period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "drift": test_drift();
-      "slip": test_slip(0);
-      "slip_fast": test_slip(1);
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "reset_min": test_reset_min();
-      "lane_stop": test_lane_stop();
-      "fold": test_fold();
-      "late": test_late();
-      "regs": test_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_scenarios(test_name);
+    foreach (scenarios[k]) begin
+      int found[$];
+      if (k > 0) next_scenario();
+      $display("test %s, clk_core period %0.3f ns", scenarios[k], core_period_ns);
+      found = known.find_index(name) with (name == scenarios[k]);
+      if (found.size() == 0) begin
+        fail($sformatf("unknown test %s", scenarios[k]));
+        continue;
+      end
+      active = found[0];
+      wait (active < 0);
+      $display("test %s: done at %0d core cycles, %0d failed checks so far", scenarios[k], core_cycles,
+               error_count + lanes.errors + ahb.errors + sink.errors);
+    end
     finish_bench();
   end
 

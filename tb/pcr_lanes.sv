@@ -116,6 +116,22 @@ module pcr_lanes
     forced[lane].insert(position, f);
   endfunction
 
+  // Forget every edge, word and queued photon while the clocks are parked
+  function automatic void clear();
+    log_words.delete();
+    idle_noise = 0;
+    for (int i = 0; i < 4; i++) begin
+      edge_count[i] = 0;
+      edge_time[i].delete();
+      pending[i].delete();
+      timed[i].delete();
+      forced[i].delete();
+      stale_allowed[i] = 0;
+      period_ps[i] = 7500.0;
+      lane_data[i] = '0;
+    end
+  endfunction
+
   function automatic bit quiet(int lane);
     return pending[lane].size() == 0 && timed[lane].size() == 0 && forced[lane].size() == 0;
   endfunction

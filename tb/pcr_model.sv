@@ -53,7 +53,7 @@ package pcr_model_pkg;
     word = address & 12'hFFC;
     if (word >= 12'h040 && word < 12'h0C0) begin
       case (word & 12'h01C)
-        12'h000: return 32'h0000_FFFF;
+        12'h000: return 32'h000F_FFFF;
         12'h00C: return 32'hFFFF_FFFF;
         12'h010: return 32'hFFFF_FFFF;
         default: return 32'h0;
@@ -172,8 +172,29 @@ package pcr_model_pkg;
     return value >>> shift;
   endfunction
 
+  // Lane and window for a change that takes effect at that window's close
+  typedef struct {
+    int lane;
+    longint window;
+  } lane_window_t;
+
+  // Saturate to a signed 16-bit value
+  function automatic int saturate16(input int value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
   // Untimed receiver model for one enable epoch
   class pcr_model;
+    // A close's trim step reaches a lane's entries some cycles after the lane
+    // passes the close's threshold, a delay that the specification leaves
+    // open. The model applies the step from TRACK_LATENCY slots past the
+    // threshold, and flags the events that lie within TRACK_LATENCY_MAX slots
+    // of it and whose slot or early-late count the step would change.
+    localparam int TRACK_LATENCY = 8;
+    localparam int TRACK_LATENCY_MAX = 16;
+
     // Settings
     int weight;
     int dead_slots;
@@ -181,6 +202,16 @@ package pcr_model_pkg;
     bit loop_enable;
     int kp_shift;
     int ki_shift;
+
+    // Lane tracking
+    bit track_enable;
+    int track_threshold;
+    longint track_from_ps;
+    int trim_start[4];
+    int accumulator_start[4];
+    logic [3:0] running_default;
+    logic [3:0] running_from[longint];
+    lane_window_t trim_clears[$];
 
     // Epoch
     longint enable_start_ps;
@@ -207,11 +238,14 @@ package pcr_model_pkg;
     int slips_down[$];
     int slot_counts[$];
     int trims[$];
+    int accumulators[$];
     placed_t placed[$];
     int reserved[4];
     int stale[4];
     int masked[4];
     int late[4];
+    int edge_ambiguous;
+    int track_ambiguous;
     int errors;
     string first_error;
 
@@ -222,6 +256,10 @@ package pcr_model_pkg;
       loop_enable = 0;
       kp_shift = 4;
       ki_shift = 8;
+      track_enable = 0;
+      track_threshold = 32;
+      track_from_ps = 0;
+      running_default = 4'hF;
       enable_start_ps = 0;
       enable_end_ps = 0;
       epoch_end_ps = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -229,6 +267,8 @@ package pcr_model_pkg;
       errors = 0;
       first_error = "";
       for (int i = 0; i < 4; i++) begin
+        trim_start[i] = 0;
+        accumulator_start[i] = 0;
         initial_offset[i] = 0;
         initial_mask[i] = '0;
         reserved[i] = 0;
@@ -281,20 +321,59 @@ package pcr_model_pkg;
       return 0;
     endfunction
 
+    // Lanes that run at the close of a window
+    function logic [3:0] running_at(longint window);
+      logic [3:0] lanes_running;
+      longint best;
+      lanes_running = running_default;
+      best = -1;
+      foreach (running_from[w]) begin
+        if (w <= window && w > best) begin
+          best = w;
+          lanes_running = running_from[w];
+        end
+      end
+      return lanes_running;
+    endfunction
+
+    // Trim of a lane after close c, or at the start of the epoch for c < 0
+    function int trim_after(int lane, longint c);
+      if (c < 0) return trim_start[lane];
+      return trims[4 * c + lane];
+    endfunction
+
+    // Last close before window w whose trim an entry takes, given how far
+    // past that close's threshold the entry's lane progress must lie
+    function longint trim_close(int lane, longint progress, longint w, int latency);
+      longint c;
+      c = w - 1;
+      while (c >= 0 && progress + trim_after(lane, c - 1) < window_start[c + 1] + 256 * latency) c--;
+      return c;
+    endfunction
+
+    // Trim of the last close, or of the start
+    function int trim_now(int lane);
+      return trim_after(lane, trims.size() / 4 - 1);
+    endfunction
+
     // Place every event and compute the LLR words of windows 0 to window_count-1
     function void compute(int window_count);
-      longint keys[$];
+      longint lane_keys[4][$];
+      longint raw_base[];
+      longint progress_base[];
+      int position[4];
       int counts[20];
       int previous[20];
       int bin_count[80];
-      int index;
+      int lane_error[4];
+      int trim_value[4];
+      int accumulator_value[4];
       longint phase_total;
       int integral_value;
       int up;
       int down;
       longint rounded;
 
-      keys.delete();
       placed.delete();
       window_start.delete();
       expected.delete();
@@ -304,17 +383,26 @@ package pcr_model_pkg;
       slips_up.delete();
       slips_down.delete();
       slot_counts.delete();
+      trims.delete();
+      accumulators.delete();
+      edge_ambiguous = 0;
+      track_ambiguous = 0;
+      raw_base = new[words.size()];
+      progress_base = new[words.size()];
       for (int i = 0; i < 4; i++) begin
         reserved[i] = 0;
         stale[i] = 0;
         masked[i] = 0;
         late[i] = 0;
+        position[i] = 0;
+        trim_value[i] = trim_start[i];
+        accumulator_value[i] = accumulator_start[i];
       end
 
       // Filter words in lane order of checks
       foreach (words[i]) begin
         lane_word_t w;
-        longint raw;
+        longint lane_time;
         longint offset;
         logic [63:0] mask;
         w = words[i];
@@ -338,19 +426,20 @@ package pcr_model_pkg;
           continue;
         end
         offset = setting_at(offsets, initial_offset[w.lane], w.lane, w.time_ps, "offset");
-        raw = 256 * (w.edge_index + lane_k(w.lane, w.edge_index) - w.coarse - 1) + w.fine + offset;
-        if (in_late_range(w.lane, w.time_ps) || raw < r0) begin
+        lane_time = w.edge_index + lane_k(w.lane, w.edge_index);
+        raw_base[i] = 256 * (lane_time - w.coarse - 1) + w.fine + offset;
+        progress_base[i] = 256 * (lane_time - MAX_AGE - 1) + offset;
+        if (in_late_range(w.lane, w.time_ps) || raw_base[i] + trim_start[w.lane] < r0) begin
           late[w.lane]++;
           continue;
         end
-        keys.push_back(raw * 1048576 + i);
+        lane_keys[w.lane].push_back(raw_base[i] * 1048576 + i);
       end
-      keys.sort();
+      for (int i = 0; i < 4; i++) lane_keys[i].sort();
 
       // Walk the windows in order
       for (int s = 0; s < 20; s++) previous[s] = 0;
       window_start.push_back(r0);
-      index = 0;
       phase_total = 0;
       integral_value = 0;
       up = 0;
@@ -365,35 +454,62 @@ package pcr_model_pkg;
         finish = start + SYMBOL_RAW + ((w >= 2) ? delta[w - 2] : 0);
         window_start.push_back(finish);
         for (int b = 0; b < 80; b++) bin_count[b] = 0;
+        for (int i = 0; i < 4; i++) lane_error[i] = 0;
 
-        // Place this window's events
-        while (index < keys.size() && (keys[index] >>> 20) < finish) begin
-          longint relative;
-          int slot;
-          int quarter;
-          int phase;
-          int word_index;
-          placed_t p;
-          relative = (keys[index] >>> 20) - start;
-          word_index = int'(keys[index] & 20'hFFFFF);
-          if (relative < 0) note_error("event before its window");
-          if (relative >= SYMBOL_RAW) begin
-            slot = 19;
-            quarter = 3;
-            phase = 255;
-          end else begin
-            slot = int'(relative / 256);
-            phase = int'(relative % 256);
-            quarter = phase / 64;
+        // Place this window's events, each with the trim in force when it is read
+        for (int lane = 0; lane < 4; lane++) begin
+          while (position[lane] < lane_keys[lane].size()) begin
+            int word_index;
+            longint chosen;
+            longint raw;
+            longint relative;
+            longint sure;
+            longint possible;
+            int slot;
+            int quarter;
+            int phase;
+            placed_t p;
+            word_index = int'(lane_keys[lane][position[lane]] & 20'hFFFFF);
+            chosen = trim_close(lane, progress_base[word_index], w, TRACK_LATENCY);
+            raw = raw_base[word_index] + trim_after(lane, chosen);
+            if (raw >= finish) break;
+            relative = raw - start;
+            if (relative < 0) begin
+              edge_ambiguous++;
+              relative = 0;
+            end
+            if (relative >= SYMBOL_RAW) begin
+              slot = 19;
+              quarter = 3;
+              phase = 255;
+            end else begin
+              slot = int'(relative / 256);
+              phase = int'(relative % 256);
+              quarter = phase / 64;
+            end
+
+            // Flag an event whose slot or early-late count a trim step of open timing decides
+            sure = trim_close(lane, progress_base[word_index], w, TRACK_LATENCY_MAX);
+            possible = trim_close(lane, progress_base[word_index], w, 0);
+            for (longint c = sure; c <= possible; c++) begin
+              longint other;
+              other = raw_base[word_index] + trim_after(lane, c) - start;
+              if (other == raw - start) continue;
+              if (other < 0 || other >= finish - start || (other < SYMBOL_RAW && int'(other / 256) != slot)
+                  || (other >= SYMBOL_RAW && slot != 19)) edge_ambiguous++;
+              else if (slot < 16 && ((other % 256) >= 128) != (phase >= 128)) track_ambiguous++;
+            end
+
+            bin_count[4 * slot + quarter] = add_saturate(bin_count[4 * slot + quarter], 1, 31);
+            if (slot < 16 && words[word_index].time_ps >= track_from_ps) lane_error[lane] += (phase >= 128) ? 1 : -1;
+            p.lane = lane;
+            p.time_ps = words[word_index].time_ps;
+            p.window = w;
+            p.slot = slot;
+            p.phase = phase;
+            placed.push_back(p);
+            position[lane]++;
           end
-          bin_count[4 * slot + quarter] = add_saturate(bin_count[4 * slot + quarter], 1, 31);
-          p.lane = words[word_index].lane;
-          p.time_ps = words[word_index].time_ps;
-          p.window = w;
-          p.slot = slot;
-          p.phase = phase;
-          placed.push_back(p);
-          index++;
         end
 
         // Close: LLR word
@@ -430,50 +546,44 @@ package pcr_model_pkg;
         integral.push_back(integral_value);
         slips_up.push_back(up);
         slips_down.push_back(down);
-      end
-    endfunction
 
-    // Lane tracking trims after each window, counting events sampled from from_ps on
-    function void compute_track(input int window_count, input int threshold, input logic [3:0] running,
-                                input longint from_ps);
-      int lane_error[];
-      int accumulator[4];
-      int trim_value[4];
-      trims.delete();
-      lane_error = new[4 * window_count];
-      foreach (lane_error[k]) lane_error[k] = 0;
-      foreach (placed[k]) begin
-        if (placed[k].time_ps < from_ps || placed[k].slot > 15 || placed[k].window >= window_count) continue;
-        lane_error[4 * placed[k].window + placed[k].lane] += (placed[k].phase >= 128) ? 1 : -1;
-      end
-      for (int i = 0; i < 4; i++) begin
-        accumulator[i] = 0;
-        trim_value[i] = 0;
-      end
-      for (int w = 0; w < window_count; w++) begin
-        int lanes_running;
-        int error_sum;
-        lanes_running = 0;
-        error_sum = 0;
-        for (int i = 0; i < 4; i++) begin
-          if (!running[i]) lane_error[4 * w + i] = 0;
-          lanes_running += int'(running[i]);
-          error_sum += lane_error[4 * w + i];
+        // Close: lane tracking, after the lane resets that came before this close
+        foreach (trim_clears[k]) begin
+          if (trim_clears[k].window == w) begin
+            trim_value[trim_clears[k].lane] = 0;
+            accumulator_value[trim_clears[k].lane] = 0;
+          end
         end
-        for (int i = 0; i < 4; i++) begin
-          if (running[i]) begin
-            accumulator[i] += lanes_running * lane_error[4 * w + i] - error_sum;
-            if (accumulator[i] > 32767) accumulator[i] = 32767;
-            if (accumulator[i] < -32768) accumulator[i] = -32768;
-            if (accumulator[i] >= threshold) begin
-              accumulator[i] = 0;
-              if (trim_value[i] > -2047) trim_value[i]--;
-            end else if (accumulator[i] <= -threshold) begin
-              accumulator[i] = 0;
-              if (trim_value[i] < 2047) trim_value[i]++;
+        if (track_enable) begin
+          logic [3:0] lanes_running;
+          int lane_count;
+          int error_sum;
+          lanes_running = running_at(w);
+          lane_count = 0;
+          error_sum = 0;
+          for (int i = 0; i < 4; i++) begin
+            if (!lanes_running[i]) lane_error[i] = 0;
+            lane_count += int'(lanes_running[i]);
+            error_sum += lane_error[i];
+          end
+          for (int i = 0; i < 4; i++) begin
+            int sum;
+            if (!lanes_running[i]) continue;
+            sum = saturate16(accumulator_value[i] + lane_count * lane_error[i] - error_sum);
+            if (sum >= track_threshold) begin
+              trim_value[i]--;
+              accumulator_value[i] = sum - track_threshold;
+            end else if (sum <= -track_threshold) begin
+              trim_value[i]++;
+              accumulator_value[i] = sum + track_threshold;
+            end else begin
+              accumulator_value[i] = sum;
             end
           end
+        end
+        for (int i = 0; i < 4; i++) begin
           trims.push_back(trim_value[i]);
+          accumulators.push_back(accumulator_value[i]);
         end
       end
     endfunction
