@@ -25,15 +25,6 @@ module fold_hist (
   logic [7:0] lane_bin [4];
   logic [3:0] lane_event;
 
-  // Add one unless the count is full. OR the carry out back in rather than
-  // select the old value, because synthesis turns that select into an enable
-  // mux behind the adder on the write register.
-  function automatic logic [31:0] saturating_increment(input logic [31:0] value);
-    logic [32:0] sum;
-    sum = {1'b0, value} + 33'd1;
-    return sum[31:0] | {32{sum[32]}};
-  endfunction
-
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_event[lane] = ev_valid[lane] && lane_mask[lane];
@@ -92,6 +83,28 @@ module fold_hist (
   logic [7:0]  queue_next [2][QUEUE_DEPTH];
   logic [2:0]  count_next [2];
 
+  // Increment each value that the bin can have
+  logic [31:0] increment_last [2];
+  logic [31:0] increment_older [2];
+  logic [31:0] increment_captured [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_increment
+    saturating_increment u_last (
+      .value  (write_data[bank]),
+      .result (increment_last[bank])
+    );
+
+    saturating_increment u_older (
+      .value  (older_value[bank]),
+      .result (increment_older[bank])
+    );
+
+    saturating_increment u_captured (
+      .value  (captured[bank]),
+      .result (increment_captured[bank])
+    );
+  end
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       // Give the slot to an AHB read, then a clear step, then the queue
@@ -124,11 +137,11 @@ module fold_hist (
       // newest value written after the macro read the bin. Selecting after
       // the adders keeps the forwarding compare off the carry chain.
       if (stage2_hit_last[bank]) begin
-        next_value[bank] = saturating_increment(write_data[bank]);
+        next_value[bank] = increment_last[bank];
       end else if (stage2_hit_older[bank]) begin
-        next_value[bank] = saturating_increment(older_value[bank]);
+        next_value[bank] = increment_older[bank];
       end else begin
-        next_value[bank] = saturating_increment(captured[bank]);
+        next_value[bank] = increment_captured[bank];
       end
 
       // Take arrivals in lane order while the queue has room after this cycle's issue
