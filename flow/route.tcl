@@ -77,9 +77,18 @@ estimate_parasitics -global_routing
 report_slack_by_clock $reports/global_route_slack_before_repair.txt route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical_before_repair.txt
 report_path_classes $reports/global_route_path_classes_before_repair.txt
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_buffer_percent 20
+# A repair whose incremental routes meet a crowded spot stops with
+# GRT-0232 although the full routing had no overflow. Its changes stay, the
+# next repair goes on, and the full routing below routes every net again.
+foreach step {
+  {repair_design -slew_margin 20 -cap_margin 10}
+  {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"}
+  {repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_buffer_percent 20}
+} {
+  if {[catch $step message]} {
+    puts "route: [lindex $step 0] stopped: $message"
+  }
+}
 detailed_placement
 global_connect
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair.rpt -verbose
