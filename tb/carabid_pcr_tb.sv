@@ -152,6 +152,11 @@ module carabid_pcr_tb;
   logic [3:0] gen_saturate;
   int gen_saturate_percent;
   int gen_hot_fine;
+  int gen_hot_width;
+  longint gen_burst_start;
+  int gen_burst_dense;
+  int gen_burst_slots;
+  bit gen_burst_pattern [$];
   real tx_start_ps;
   real tx_period_ps;
   int plan_only [longint];
@@ -321,6 +326,17 @@ module carabid_pcr_tb;
     lanes.push_photon(lane, (y >>> 8) - phys_k[lane], int'(y & 255), int'($urandom % 64), 0);
   endfunction
 
+  // Whether a saturated lane sends in slot c of symbol j. A burst sends in
+  // every slot for its dense part, then in the slots that its pattern marks.
+  function automatic bit saturated_slot(input longint j, input int c);
+    longint slot;
+    if (gen_burst_slots == 0) return ($urandom % 100) < gen_saturate_percent;
+    slot = 20 * (j - gen_burst_start) + c;
+    if (slot < 0 || slot >= gen_burst_slots) return 0;
+    if (slot < gen_burst_dense) return 1;
+    return gen_burst_pattern[(slot - gen_burst_dense) % gen_burst_pattern.size()];
+  endfunction
+
   // Make the photons of one transmitted symbol
   function automatic void make_symbol(input longint j);
     int symbol;
@@ -339,9 +355,9 @@ module carabid_pcr_tb;
       end
       if (gen_saturate[i] && gen_lanes[i] && !gen_mute[i]) begin
         for (int c = 0; c < 20; c++) begin
-          if (($urandom % 100) < gen_saturate_percent) begin
+          if (saturated_slot(j, c)) begin
             int fine;
-            fine = (gen_hot_fine >= 0) ? gen_hot_fine + int'($urandom % 2) : int'($urandom % 256);
+            fine = (gen_hot_fine >= 0) ? gen_hot_fine + int'($urandom % gen_hot_width) : int'($urandom % 256);
             emit(i, j, 256.0 * c + fine, 0);
           end
         end
@@ -1725,8 +1741,82 @@ module carabid_pcr_tb;
     wait_status(8, 0, 40, "fold clear");
   endtask
 
-  // Folded histogram: preamble alignment, reads under saturated traffic and in reset
+  // Sort a lane's folded events by the lane cycles since its previous one:
+  // 1, 2, 3, and 4 or more
+  function automatic void burst_gaps(input int lane, input longint from_ps, input longint to_ps, output int gaps [5]);
+    longint last_ps;
+    for (int k = 0; k < 5; k++) gaps[k] = 0;
+    last_ps = -1;
+    foreach (model.placed[i]) begin
+      longint cycles;
+      if (model.placed[i].lane != lane) continue;
+      if (model.placed[i].time_ps < from_ps || model.placed[i].time_ps > to_ps) continue;
+      if (last_ps >= 0) begin
+        cycles = (model.placed[i].time_ps - last_ps + 3750) / 7500;
+        gaps[(cycles >= 4) ? 4 : int'(cycles)]++;
+      end
+      last_ps = model.placed[i].time_ps;
+    end
+  endfunction
+
+  // Send a burst through lanes 0 and 2 into bin 100 of each bank, one event a
+  // slot for its dense part and then as gen_burst_pattern marks, and read
+  // both bins against the model's count since from_ps
+  task automatic fold_burst(input string label, input int dense, input int slots, input longint from_ps,
+                            input int minimum, output logic [31:0] bin_value [2], output int gaps [2][5]);
+    logic [31:0] base;
+    logic [31:0] data;
+    longint start_ps;
+    longint end_ps;
+    int bank [2][256];
+    reg_read(REG_FOLD_DROPPED, base);
+    start_ps = now_ps();
+    gen_hot_fine = 100;
+    gen_hot_width = 1;
+    gen_burst_dense = dense;
+    gen_burst_slots = slots;
+    gen_burst_start = gen_next;
+    gen_saturate = 4'b0101;
+    gen_mute = gen_mute & 4'b1010;
+    for (int part = 1; part <= 4; part++) begin
+      wait_symbol(gen_burst_start + (part * slots + 79) / 80);
+      $display("%s: %0d of %0d slots sent", label, part * slots / 4, slots);
+    end
+
+    // Stop once every burst event has a closed window
+    wait_quiet(4'b0101);
+    gen_mute = gen_mute | 4'b0101;
+    gen_saturate = 4'h0;
+    gen_burst_slots = 0;
+    end_ps = now_ps();
+    wait_word(sink.count() + 2, label);
+    model.words = lanes.log_words;
+    model.compute(sink.count());
+    model.fold_counts(0, 4'b0101, from_ps, end_ps, bank);
+    reg_read(REG_FOLD_DROPPED, data);
+    check(data == base, $sformatf("%s: FOLD_DROPPED went from 0x%08h to 0x%08h", label, base, data));
+
+    // Compare each bank's bin 100
+    for (int b = 0; b < 2; b++) begin
+      int expected_total;
+      expected_total = 0;
+      for (int i = 0; i < 256; i++) expected_total += bank[b][i];
+      reg_read((b == 0 ? FOLD_BANK0 : FOLD_BANK1) + 12'(4 * 100), bin_value[b]);
+      burst_gaps(2 * b, start_ps, end_ps, gaps[b]);
+      $display("%s: bank %0d bin 100 reads %0d, model %0d of %0d events; gaps of 1, 2, 3, 4+ cycles: %0d, %0d, %0d, %0d",
+               label, b, bin_value[b], bank[b][100], expected_total, gaps[b][1], gaps[b][2], gaps[b][3], gaps[b][4]);
+      check(bin_value[b] == 32'(bank[b][100]), $sformatf("%s: bank %0d bin 100 reads %0d, model %0d", label, b,
+                                                         bin_value[b], bank[b][100]));
+      check(bank[b][100] == expected_total && expected_total >= minimum,
+            $sformatf("model: bank %0d holds %0d events, %0d in bin 100, fewer than %0d or outside it", b,
+                      expected_total, bank[b][100], minimum));
+    end
+  endtask
+
+  // Folded histogram: preamble alignment, reads under saturated traffic, high counts and reads in reset
   task automatic test_fold();
+    localparam int BURST_DENSE = 61824;
+    localparam int BURST_SPACED = 1105;
     int misalign [4];
     int peak [4];
     int total;
@@ -1741,7 +1831,9 @@ module carabid_pcr_tb;
     int longest;
     logic [31:0] hot [2];
     logic [31:0] before_reset;
-    watchdog_ns = 200000;
+    logic [31:0] burst_bin [2];
+    int burst_gaps_seen [2][5];
+    watchdog_ns = 800000;
     set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.9, 2.4, 4.8, 6.1);
     power_up();
 
@@ -1872,9 +1964,37 @@ module carabid_pcr_tb;
     // Lanes a few slots apart at half rate lose nothing in their FIFOs
     check_overflow("fold");
 
+    // Some carry terms of a bin's increment matter only at high counts. The
+    // term of the carry into bit 16 that joins bits 8 to 11 with bits 12 to 15
+    // first matters at 0xF0FF, then at 0xF1FF and 0xF2FF. Lanes 0 and 2 take
+    // bin 100 of their banks through these counts, each by a different
+    // increment: 0xF0FF at one event a cycle, from the write register, then
+    // 0xF1FF after a 4-cycle gap, from the macro read, and 0xF2FF after a
+    // 2-cycle gap, from an older write. A second wrong carry would flip bit 16
+    // back, so each part stops short of the next such count and is read.
+    gen_mute = 4'hF;
+    gen_saturate = 4'h0;
+    wait_quiet(4'hF);
+    fold_clear(32'h0000_0050);
+    fold_start_ps = now_ps();
+    gen_mute = 4'b0101;
+    fold_burst("fold burst at one event a cycle", BURST_DENSE, BURST_DENSE, fold_start_ps, 32'hF100, burst_bin,
+               burst_gaps_seen);
+
+    // Events 3, 4, 1, 1, 1, 2 and 1 cycles after the one before
+    gen_burst_pattern = '{1, 0, 0, 0, 1, 1, 1, 1, 0, 1, 1, 0, 0};
+    fold_burst("fold burst with gaps", 0, BURST_SPACED, fold_start_ps, 32'hF300, burst_bin, burst_gaps_seen);
+    for (int b = 0; b < 2; b++) begin
+      check(burst_gaps_seen[b][1] > 0 && burst_gaps_seen[b][2] > 0 && burst_gaps_seen[b][3] > 0
+            && burst_gaps_seen[b][4] > 0, $sformatf("fold burst: lane %0d lacks a gap of 1, 2, 3 or 4+ cycles", 2 * b));
+    end
+    gen_mute = 4'hF;
+    wait_quiet(4'hF);
+    check_overflow("fold burst");
+
     // Bin reads during a core reset, and the bins survive it
     wait_word(sink.count() + 2, "fold");
-    before_reset = hot[0];
+    before_reset = burst_bin[0];
     rst_n = 1'b0;
     model.epoch_end_ps = now_ps();
     gen_on = 0;
@@ -2846,6 +2966,11 @@ module carabid_pcr_tb;
     gen_saturate = 4'h0;
     gen_saturate_percent = 0;
     gen_hot_fine = -1;
+    gen_hot_width = 2;
+    gen_burst_start = 0;
+    gen_burst_dense = 0;
+    gen_burst_slots = 0;
+    gen_burst_pattern.delete();
     tx_start_ps = 0.0;
     tx_period_ps = 7500.0;
     rx_ctrl = 0;
