@@ -23,3 +23,4 @@ route_global_third,global route,-0.719,-74.37,0.027,0,n/a,n/a,"the third run's c
 cts_lane_clusters,clock tree,-0.089,-2.082,0.050,n/a,n/a,n/a,"lane pins grouped and each lane's 745 flops fixed as a cluster at its pins: lane insertion 0.97-0.98 ns at slow (third run 1.21-1.42)"
 route_global_synthesis,global route,-0.385,-1.861,0.136,0,n/a,n/a,"Kogge-Stone in both synth calls and Booth multipliers, with the lane clusters, FIFO head register and LLR compare: before repair -0.470/-14.8; worst left the fold write data behind 3 hold cells"
 signoff_third,make signoff (GDS),-1.071,-54.44,-0.013,0,0,1109003,"commit 4a50d5e from a clean clone: 17 checks pass (drc, lvs, goals, mutants); the CTS split named a buffer and its net alike, so rtl, equiv, crossings, gatesim, power, ir, parasitics could not read the netlist; shift output hold -1.528 (77, min output delay sign); clock slew 181.8 ps; recovery passes"
+signoff_fourth,make signoff (global route),-0.857,-21.02,-0.336,0,n/a,n/a,"commit fd81e14: stopped in repair_design at global route (GRT-0232, incremental routes in a crowded spot); fold increment a ripple chain across the SRAM channel (-1.23 ns)"
