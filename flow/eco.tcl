@@ -92,7 +92,11 @@ puts "eco: $pin_buffers buffers put at SRAM input pins and test_clk"
 # Repair slew, capacitance and fanout, then setup and hold
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+# Two rounds, with a quarter of margin on capacitance: after one round at 15%
+# sign-off still found 20 drivers over 300 fF in the fifth run, since the
+# resizer times its new nets without parasitics (EST-0027).
+repair_design -slew_margin 20 -cap_margin 25
+repair_design -slew_margin 20 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,clone"
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 
