@@ -60,26 +60,21 @@ if {[llength $srams] != 6} {
   error "floorplan: expected 6 instances of $sram_master, found [llength $srams]"
 }
 set sram_area [expr {6 * $sram_width * $sram_height}]
-set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
 
-# The core is the die's L inset by the grid margin. With height H, width aH
-# and a notch of aH/3 by H/2, its area is (aH - 2m)(H - 2m) - aH^2/6.
-set a $aspect_ratio
+# Take the frozen outline. It was sized at RTL freeze as the L whose core
+# holds the cells and SRAMs at 53% (a 1.6:1 rectangle less a notch of a
+# third of its width by half its height, on whole rows and sites); later
+# RTL fills the same outline a little more.
 set m $grid_margin
-set quadratic [expr {$a - $a / 6.0}]
-set linear [expr {-2.0 * $m * ($a + 1.0)}]
-set constant [expr {4.0 * $m * $m - $core_area}]
-set height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
-
-# Snap the outline to whole rows and sites
 set row_height 3.78
 set site_width 0.48
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-set width [expr {ceil($a * $height / $site_width / 3.0) * 3 * $site_width}]
+set width $frozen_die_width
+set height $frozen_die_height
 set notch_x [expr {$width / 3.0}]
 set notch_y [expr {$height / 2.0}]
-
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core target %.0f um2" $cell_area $sram_area $core_area]
+set core_area [expr {($width - 2 * $m) * ($height - 2 * $m) - $notch_x * ($height - $notch_y)}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, %.1f%% of the core" $cell_area $sram_area \
+  [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um" $width $height $notch_x [expr {$height - $notch_y}]]
 
 # Draw the die and core as L polygons, notch in the northwest. The margin is

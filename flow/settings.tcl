@@ -34,6 +34,9 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set target_utilization 0.53
+# Frozen outline, the bounding box of the L at RTL freeze
+set frozen_die_width 2396.16
+set frozen_die_height 1496.88
 set aspect_ratio 1.6
 set grid_margin 20.0
 set macro_halo 10.0
