@@ -26,9 +26,11 @@ report_cts -out_file $reports/cts.txt
 # Split each clock net over the fanout limit into groups by location, each
 # behind a buffer at its centre. The tree builder leaves a root with more
 # than 8 loads where its buffers are far apart and its sinks are not. Split
-# a net whose sinks lie over 150 um apart (half perimeter) in two as well,
-# since its far sinks miss the 150 ps slew limit at the typical corner: the
-# capture registers along an SRAM channel and the LLR clock gates.
+# a net of flops that lie over 150 um apart (half perimeter) in two as well,
+# since its far flops miss the 150 ps slew limit at the typical corner, as
+# the capture registers along an SRAM channel did. Nets of the tree's delay
+# buffers and clock gates stay whole: split, they added a stage to their
+# branch, and clk_core's skew reached 0.825 ns in the fifth run.
 proc split_clock_fanout {limit span_limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -48,7 +50,7 @@ proc split_clock_fanout {limit span_limit} {
     set groups [expr {([llength $loads] + $limit - 1) / $limit}]
     set leaf 1
     foreach load $loads {
-      if {[string match sg13g2_buf_* [[[[lindex $load 2] getInst] getMaster] getName]]} { set leaf 0 }
+      if {![string match sg13g2_sdf* [[[[lindex $load 2] getInst] getMaster] getName]]} { set leaf 0 }
     }
     if {$groups < 2 && $leaf && [llength $loads] > 1 && $width + $height > $span_limit} { set groups 2 }
     if {$groups < 2} continue

@@ -136,6 +136,15 @@ def trace(ports, instances, aliases, directions):
 
     input_of = {find(port): port for port, direction in ports.items() if direction == "input"}
 
+    # Follow a net back through buffers to the net that drives them
+    def through_buffers(net):
+        net = find(net)
+        while True:
+            found = driver(net)
+            if found is None or not BUFFER.match(instances[found[0]][0]):
+                return net
+            net = find(instances[found[0]][1]["A"])
+
     # Name each clock net by the port behind it: through buffers, clock
     # gates and the functional input of each test mux, which test_mode 0
     # selects
@@ -160,7 +169,7 @@ def trace(ports, instances, aliases, directions):
                 net = find(connections["A"])
             elif {"GCLK", "CLK"} <= pins:
                 net = find(connections["CLK"])
-            elif {"A0", "A1", "S"} <= pins and find(connections["S"]) == find("test_mode"):
+            elif {"A0", "A1", "S"} <= pins and through_buffers(connections["S"]) == find("test_mode"):
                 net = find(connections["A0"])
             else:
                 domains[net] = None
