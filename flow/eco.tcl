@@ -43,52 +43,6 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: $upsized clock buffers upsized for pin slew"
 
-# Put a buffer of its own under each SRAM input pin whose slew is over the
-# range of the macro's tables, which sign-off holds it to (0.595 ns at the
-# slow corner). The macro's Liberty sets no slew limit, so repair alone
-# leaves such a pin at the end of a long net (the LLR RAMs' shared write
-# address reached 2.2 ns in the fifth run). Give test_clk a buffer at its
-# port as well, since every other port has one.
-proc buffer_loads {name loads x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  [$buffer findITerm A] connect [[lindex $loads 0] getNet]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-set pin_buffers 0
-foreach sram [$block getInsts] {
-  if {[[$sram getMaster] getName] ne $sram_master} continue
-  set sram_box [$sram getBBox]
-  foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [sta::find_pin "[$sram getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] < 0.5} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set below [expr {[$box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$box yMax]}]
-    set y [expr {$below ? [$sram_box yMin] - 15000 : [$sram_box yMax] + 15000}]
-    buffer_loads "sram_pin_buffer_$pin_buffers" [list $iterm] $x $y
-    incr pin_buffers
-  }
-}
-set test_clock [[$block findBTerm test_clk] getNet]
-set test_loads [lsearch -all -inline -not [lmap iterm [$test_clock getITerms] {
-  expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? "" : $iterm}
-}] ""]
-if {[llength $test_loads] == [llength [$test_clock getITerms]] && [llength $test_loads]} {
-  set port_box [[lindex [[$block findBTerm test_clk] getBPins] 0] getBBox]
-  buffer_loads "test_clk_port_buffer" $test_loads [$port_box xMin] [expr {[$port_box yMax] + 30000}]
-  incr pin_buffers
-}
-puts "eco: $pin_buffers buffers put at SRAM input pins and test_clk"
-
 # Repair slew, capacitance and fanout, then setup and hold
 remove_fillers
 global_route -start_incremental

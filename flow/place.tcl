@@ -127,6 +127,46 @@ foreach sram [$block getInsts] {
 }
 puts "place: $captured capture registers and $drivers pin registers fixed under their SRAM pins"
 
+# Give each SRAM its own buffer on every input net that it shares with
+# another SRAM (the LLR RAMs' write address, data and enables), fixed under
+# its pin in the same row. The macro's Liberty sets no slew limit, so repair
+# leaves such a pin at the end of a long net (2.2 ns of slew in the fifth
+# run, against the 0.595 ns range of its tables).
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} continue
+  set sram_name [$sram getName]
+  set buffers {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
+    set srams_on_net [lsort -unique [lmap load [$net getITerms] {
+      expr {[[[$load getInst] getMaster] getName] eq $sram_master ? [[$load getInst] getName] : ""}
+    }]]
+    if {[llength [lsearch -all -inline -not $srams_on_net ""]] < 2} continue
+    set driven 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] && ![string match sg13g2_tie* [[[$load getInst] getMaster] getName]]} { set driven 1 }
+    }
+    if {!$driven} continue
+    set name "sram_pin_buffer_$pin_buffers"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm X] connect $output
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend buffers [list [expr {($x - [$buffer_master getWidth] / 2) / $site_width * $site_width}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $buffer [$buffer_master getWidth]]
+    incr pin_buffers
+  }
+  fix_under_pins $sram $buffers 2
+}
+puts "place: $pin_buffers buffers fixed under the SRAM pins of shared nets"
+
 # Place each lane's flops as one cluster beside the lane's pins, so that
 # the lane's tree stays within a few hundred microns of its clock pin. The
 # flops take every other site, which leaves room for their logic; the
@@ -216,6 +256,20 @@ foreach port [$block getBTerms] {
 }
 buffer_ports -inputs -outputs
 foreach net $kept { $net setDoNotTouch 0 }
+
+# Give test_clk a buffer of its own at its port, ahead of the clock muxes,
+# which the placer puts near the port
+set test_clock [[$block findBTerm test_clk] getNet]
+set test_loads [$test_clock getITerms]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] test_clk_port_buffer]
+set output [odb::dbNet_create $block test_clk_port_buffer_out]
+$output setSigType CLOCK
+foreach iterm $test_loads {
+  $iterm disconnect
+  $iterm connect $output
+}
+[$buffer findITerm A] connect $test_clock
+[$buffer findITerm X] connect $output
 
 # Place globally, timing and routing driven. The global-route layer
 # adjustments are left to the routing stage, because the placer reads them

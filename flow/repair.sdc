@@ -36,11 +36,6 @@ unset_path_exceptions -from [get_ports rst_n]
 # shifts it; the functional clocks never launch there.
 set_false_path -from [get_clocks {clk_core lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk}] \
   -through [get_pins scan_lockup_*/Q]
-# Sign-off's shift mode holds scan_en at 1, so no flop takes its functional
-# input under test_clk. Those paths are left out here, because hold repair
-# on them put delay cells on functional paths that the routing then made
-# critical (the FIFO head register, -0.66 ns in the fifth run's ECO).
-set_false_path -from [get_clocks test_clk] -through [get_pins -hierarchical */D] -to [get_clocks test_clk]
 # Mode shift times the chains' outputs for hold, which the functional
 # constraints leave out.
 unset_path_exceptions -hold -to [get_ports scan_out*]
