@@ -1,121 +1,433 @@
 Carabid-PCR integration notes
 =============================
 
-Carabid-PCR is delivered as a hard block for the modem chip's top level. These
-notes tell you how to place it, feed it, clock it and time it. The ports and
-registers are in the interface document and the sizes in the plan.
+Carabid-PCR is the photon-counting receiver of the modem chip, delivered as
+one flat hard block, ``carabid_pcr``, on IHP SG13G2. It takes event words
+from the four quadrants of the front-end macro on four forwarded lane
+clocks, sends LLR words to the LDPC decoder, and is configured over
+AHB-Lite. This page tells you how to place the block in the chip, feed it,
+clock it, reset it, time its ports and test it. What the ports and
+registers do is in the interface document, and how the block is built is in
+the plan.
 
-Views
------
+The block is not signed off yet. Every figure below names the run that made
+it: the second full sign-off run (commit ``dfbd51f``) or the fifth (commit
+``8d18bab``), each recorded in the run records. The open items are listed at
+the end.
 
-``make`` builds every view from the repository:
+Outline and placement
+---------------------
+
+The block is an L, a rectangle of 2,396.16 by 1,496.88 um less a notch of
+798.72 by 748.44 um at its northwest corner. Its area is 2,988,970 um2
+within a bounding box of 3,586,764 um2. These are the frozen outline's
+figures, which the floorplan derives and every run since the first full
+sign-off run has kept. The notch is outside the block and is left for the
+front-end macro, which abuts the notch's east and south faces. The corners,
+as read from the layout, are in `Port positions`_.
+
+The pins sit on four faces:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File in the build folder
-     - Notes
-   * - GDS
-     - ``6_final.gds``
-     - signal pins on datatype 20 as well as 16
-   * - LEF abstract
-     - ``6_final.lef``
-     - L-shaped outline, pins on the notch faces and the south and east
-       edges, obstructions on Metal1 to TopMetal1
-   * - Liberty timing model
-     - ``6_final_slow.lib``, ``6_final_fast.lib``
-     - one session a corner, written from an SDC without driving cells
-   * - Netlist with scan
-     - ``6_final.v``
-     - 8 chains, lockup latches where a chain changes clock domain
-   * - SPEF
-     - sign-off's extraction, ``build/signoff/carabid_pcr/parasitics/``
-     - slow corner with maximum RC, fast corner with minimum RC
-   * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - one file a mode
+   * - Face
+     - Layer
+     - Pins
+   * - notch's east face
+     - Metal3
+     - ``lane_clk0``, ``lane_data0``, ``lane_clk1``, ``lane_data1`` (lane 0 to
+       the north)
+   * - notch's south face
+     - Metal2
+     - ``lane_clk2``, ``lane_data2``, ``lane_clk3``, ``lane_data3`` (lane 3 to
+       the west)
+   * - east edge
+     - Metal3
+     - ``llr_data``, ``llr_valid``, ``llr_last``, ``llr_ready``, between the
+       two pairs of LLR RAMs
+   * - south edge
+     - Metal2
+     - from west to east, the test and scan pins, ``rst_n``, ``clk_core`` and
+       ``hclk``, then the AHB pins and ``irq``
 
-Placement in the chip
----------------------
+Each lane's pins form one group with its clock pin in the middle, data bits
+0 to 15 on one side and 16 to 31 on the other. Keep the wires from the front
+end short and equal within a lane, because the lane budgets below count from
+the block's pins. Every pin is a 0.30 um rectangle that reaches 1 um into
+the block, and you connect to it from outside the outline. The position of
+every pin is in `Port positions`_.
 
-The block is an L. Its northwest notch is left for the front-end macro, which
-abuts the notch's east and south faces, where lanes 0 and 1 (east face) and
-lanes 2 and 3 (south face) have their pins. Keep the lane wires short and
-equal within a lane: the lane budgets below count from the pins. The LLR
-link pins are on the east edge, toward the decoder, and the AHB, clock,
-reset and test pins on the south edge. The block routes signals on Metal2 to
-Metal5 and uses TopMetal1 for its supply straps, so the chip can cross it on
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - Metal1
+     - cells and the supply rails
+   * - Metal2 to Metal5
+     - signal routing, and the pins on Metal2 and Metal3
+   * - Metal5
+     - supply straps over the SRAMs
+   * - TopMetal1
+     - supply straps, which are the block's supply pins
+   * - TopMetal2
+     - none, as it belongs to the chip
+
+Signals stay within Metal1 to Metal5, as the specification requires. The
+second full sign-off run measured no signal wire on Metal1, TopMetal1 or
 TopMetal2.
 
-Power
------
+Keep the chip's cells and its wires on Metal1 to TopMetal1 out of the L. You
+can route over the block on TopMetal2. Between TopMetal2 lines of which one
+is wider than 5 um and that run side by side for over 50 um, keep 5 um of
+space (the kit's TM2.bR), in power straps too. The block sets no keep-out
+outside its outline. Inside it, the core stands 20.16 um back from every
+upright edge and 22.68 um from every level one, and that margin holds no
+cells.
 
-The block's ``VDD`` and ``VSS`` pins are its upright TopMetal1 straps. Feed
-them with chip TopMetal2 straps that cross the block horizontally, one pair
-every 100 um, ``VSS`` half a pitch from ``VDD``, with vias at every
-crossing. The block's sign-off takes exactly those crossings as its supply
-points. Its own static drop then uses a share of the 3% drop that the chip
-may allow between its bumps and the cells; the chip's grid down to the
-crossings must stay within the rest.
+Supply
+------
 
-Between TopMetal2 lines of which one is wider than 5 um and that run side by
-side for over 50 um, keep 5 um of space (the kit's TM2.bR).
+The block has one supply, ``VDD`` and ``VSS``, with no power switch. Its
+supply pins are its upright TopMetal1 straps, 2.2 um wide. ``VDD`` and
+``VSS`` alternate every 37.8 um, so each net repeats every 75.6 um. West of
+the notch line the straps stop below the notch. The strap positions are in
+`Port positions`_.
 
-Clocks and resets
------------------
+Feed the straps with the chip's TopMetal2 straps running east to west across
+the block, ``VDD`` at y = 50 um + n x 100 um and ``VSS`` at y = 100 um +
+n x 100 um in the block's coordinates, with a TopVia2 at every crossing with
+a strap of the same net. The block's sign-off takes exactly these crossings
+as the sources of its static IR drop analysis. ``make power-sources`` writes
+them from the final layout as the ``[power]`` table that the block's
+sign-off configuration holds. If your straps have another pitch, give it as
+``FEED_PITCH_UM`` to ``make power-sources`` and run the IR drop check
+again.
+
+With that feed, the static drop inside the block was 0.71% (8.5 mV) at
+91.1 mW, the power of the testbench's sustained workload (second full
+sign-off run). Drops at the two levels add, so the chip's grid from its
+bumps to the crossings must stay within what your total allows less the
+block's part. The block is signed off against the specification's 3% per
+rail. If your budget leaves the block less, that limit must be tightened to
+match.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period
-     - Notes
+     - Frequency
+     - Insertion, slow
+     - Insertion, fast
+     - Mean at the registers, slow
+     - Mean at the registers, fast
    * - ``clk_core``
-     - 7.5 ns
-     - from the chip's clock pad
-   * - ``lane_clk0`` to ``lane_clk3``
-     - 7.49925 ns worst case
-     - forwarded by the front end with its data
+     - 133.33 MHz
+     - 2.065 ns
+     - 0.926 ns
+     - 1.839 ns
+     - 0.788 ns
+   * - ``lane_clk0``
+     - 133.33 MHz within 100 ppm
+     - 1.288 ns
+     - 0.575 ns
+     - 1.150 ns
+     - 0.487 ns
+   * - ``lane_clk1``
+     - 133.33 MHz within 100 ppm
+     - 1.254 ns
+     - 0.541 ns
+     - 1.117 ns
+     - 0.473 ns
+   * - ``lane_clk2``
+     - 133.33 MHz within 100 ppm
+     - 1.093 ns
+     - 0.469 ns
+     - 1.002 ns
+     - 0.424 ns
+   * - ``lane_clk3``
+     - 133.33 MHz within 100 ppm
+     - 1.198 ns
+     - 0.507 ns
+     - 1.103 ns
+     - 0.467 ns
    * - ``hclk``
-     - 15 ns
-     - AHB fabric clock
+     - 66.67 MHz
+     - 0.789 ns
+     - 0.343 ns
+     - 0.730 ns
+     - 0.305 ns
    * - ``test_clk``
-     - 40 ns
-     - scan shift only
+     - 25 MHz, mode ``shift`` only
+     - measured in the release run
+     - measured in the release run
+     - 1.853 ns
+     - 0.777 ns
 
-All functional clocks are asynchronous to each other. Every crossing is inside
-the block. ``rst_n`` is asynchronous and may be asserted and released at any
-time. ``hresetn`` may be asserted at any time but must be released
-synchronously to ``hclk``, as the AHB-Lite protocol requires of the bus
-reset, because the AHB flops take it without a synchronizer. The minimum
-lengths are in the interface document.
+Insertion is the latest arrival of the rising edge at any register or SRAM
+clock pin, from the project's clock tree check with the 5% derates. The mean
+is sign-off's mean arrival, from which the port budgets count. All figures
+are from the second full sign-off run. The specification sets 2.7 ns for
+``clk_core`` and 1.2 ns for the lane clocks at the slow corner, which lanes 0
+and 1 miss (see `Open items`_).
 
-Port timing
------------
+The functional clocks are asynchronous to each other. Every crossing between
+them is inside the block, through its own synchronizers, so the chip needs
+no constraint between these clocks. Each clock root has a mux that selects
+``test_clk`` in test mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Assertion and release
+   * - ``rst_n``
+     - none
+     - 8 ``hclk`` cycles (120 ns)
+     - asynchronous, both asserted and released at any time. It passes a
+       reset synchronizer in each clock domain.
+   * - ``hresetn``
+     - ``hclk``
+     - 2 ``hclk`` cycles (30 ns)
+     - asserted at any time, released synchronously to ``hclk`` within the
+       AHB input budget, at most 8.2 ns after the rising edge
+
+``rst_n`` resets the whole block and ``hresetn`` the AHB slave alone. The
+AHB-Lite protocol releases its bus reset synchronously to ``hclk``, so the
+AHB flops take ``hresetn`` without a synchronizer. Its release is timed like
+the other AHB inputs, and the first address phase may follow at the next
+rising edge of ``hclk``. After ``rst_n`` rises, an access at the first or
+second rising edge of ``hclk`` gets ERROR, and from the third edge on
+accesses are served. No reset clears the SRAMs, so software must clear the
+fold banks after power-up (``FOLD_CTRL.clear``). The interface document,
+section Resets, gives what each reset clears.
+
+Port timing in mode func
+------------------------
+
+The budgets below are those of the specification and of the functional
+constraints. Times count from the rising edge of the port's clock as it
+arrives at the block's registers (the mean in `Clocks`_), except the lane
+budgets, which count from the lane clock at the block's pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget at the pins (mode ``func``)
-   * - ``lane_dataN`` against ``lane_clkN``
-     - input delay 0.8 ns minimum, 3.0 ns maximum, against the clock at the
-       block's pin
-   * - ``llr_*``
-     - input and output delay 3.75 ns against the mean arrival of
-       ``clk_core`` at the block's registers
-   * - AHB ports and ``irq``
-     - input and output delay 8.2 ns of the 15 ns ``hclk`` period
+     - Clock
+     - Budget
+   * - ``lane_dataN``
+     - ``lane_clkN`` at the pin
+     - data changes from 0.8 ns to 3.0 ns after the clock edge
+   * - ``llr_ready``
+     - ``clk_core``
+     - input delay 0 to 3.75 ns
+   * - ``llr_data``, ``llr_valid``, ``llr_last``
+     - ``clk_core``
+     - output delay 0 to 3.75 ns
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``
+     - ``hclk``
+     - input delay 0 to 8.2 ns of the 15 ns period
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+     - output delay 0 to 8.2 ns
+   * - ``scan_in``
+     - ``clk_core``
+     - held still, input delay 0 to 0.5 ns
+   * - ``scan_out``
+     - none
+     - not read in this mode
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+   * - ``rst_n``
+     - none
+     - asynchronous
+   * - ``test_clk``
+     - none
+     - not used in this mode
 
-In mode ``shift``, hold ``test_mode`` and ``scan_en`` at 1: every clock root
-then takes ``test_clk``, the reset synchronizers pass the reset pins straight
-through, and the clock gates are open. Hold ``rst_n`` and ``hresetn`` high
-while shifting.
+The block is timed with a ``sg13g2_buf_4`` driving every input and a 10 fF
+load on every output. If your drivers are weaker or your loads larger, time
+the block again with yours. The Liberty models leave the drivers out, so
+your own take their place there.
 
-Scan
-----
+Test mode
+---------
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced within 10%,
-clocked by ``test_clk`` at 25 MHz. The chain order is in the flow's report
-``scan_chains.txt``.
+In mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1. Every clock
+root then takes ``test_clk`` at 25 MHz, the reset synchronizers pass
+``rst_n`` straight through, and the clock gates are open. The tester drives
+every input, both resets included, from 0 to 10 ns after the rising edge of
+``test_clk``, and strobes every output 10 ns before the next rising edge
+with 2 ns of hold. As in mode ``func``, these times count from the mean
+arrival of ``test_clk`` at the registers. Both resets stay high while the
+chains shift. They may be pulsed between shifts for a capture of the reset
+state, under the same input timing.
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. A lockup latch
+holds the last bit of a clock domain's segment where a chain enters
+another domain. The chains of the second full sign-off run, from the flow's
+scan report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Domains from ``scan_in``
+     - Lockup latch
+   * - 0
+     - 964
+     - ``lane_clk0`` 745, ``lane_clk1`` 219
+     - 1
+   * - 1
+     - 963
+     - ``lane_clk1`` 526, ``lane_clk2`` 437
+     - 1
+   * - 2
+     - 963
+     - ``lane_clk2`` 308, ``lane_clk3`` 655
+     - 1
+   * - 3
+     - 963
+     - ``lane_clk3`` 90, ``clk_core`` 873
+     - 1
+   * - 4 to 6
+     - 963 each
+     - ``clk_core``
+     - none
+   * - 7
+     - 963
+     - ``clk_core`` 871, ``hclk`` 92
+     - 1
+
+That is 7,705 flops, so one load of the chains takes 964 ``test_clk``
+cycles. The project's scan shift simulation passed through all eight chains
+on that run's netlist.
+
+The six SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``, two fold banks and four
+LLR RAMs) write on port A and read on port B. Their wrapper ties the delay
+pins ``A_DLY`` and ``B_DLY`` to 1, holds every BIST pin (``A_BIST_*`` and
+``B_BIST_*``) at 0 so that the macros always use their functional ports,
+and ties the unused read enable of port A, write enable and data of port B,
+and the bit masks (all ones on port A, all zeros on port B). No BIST pin
+reaches a block port. Scan reaches the registers around the SRAMs but not
+their arrays, which can be reached only through the function, the fold
+banks over AHB and the LLR RAMs through the LLR link.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layout into ``views/`` in the
+build folder and then checks them. ``make signoff`` runs it after sign-off,
+so the parasitics and timing models are sign-off's. Each text view names in
+its first lines the script that wrote it and the commit, with ``-dirty`` for
+a tree with uncommitted changes. ``manifest.txt`` lists every view with its
+size and SHA-256, the GDS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``views/``
+     - Notes
+   * - GDS
+     - ``carabid_pcr.gds``
+     - the final layout
+   * - LEF abstract
+     - ``carabid_pcr.lef``
+     - SIZE is the bounding box and the L is drawn on the OVERLAP layer.
+       Obstructions cover the L on Metal1 to TopMetal1, one spacing clear of
+       each pin, and nothing in the notch or on TopMetal2.
+   * - Netlist with scan
+     - ``carabid_pcr.v``
+     - the final netlist, 8 chains stitched
+   * - Scan chains
+     - ``carabid_pcr_scan_chains.txt``
+     - each chain's ports, length, clock domains and lockup latches, then
+       every flop in shift order, traced in the netlist
+   * - SPEF
+     - ``carabid_pcr_slow.spef``, ``carabid_pcr_fast.spef``
+     - sign-off's extraction when sign-off judged this database, else the
+       flow's nominal extraction; the first lines say which
+   * - SDC
+     - ``carabid_pcr_func.sdc``, ``carabid_pcr_shift.sdc``
+     - the committed constraints of each mode
+   * - Liberty timing models
+     - ``carabid_pcr_func_slow.lib``, ``carabid_pcr_func_fast.lib``,
+       ``carabid_pcr_shift_slow.lib``, ``carabid_pcr_shift_fast.lib``
+     - one for each mode and corner
+
+Each model is written in an OpenROAD session with only its own corner's
+libraries loaded, because with both loaded the fast model takes the slow
+clock-to-output delays and hides hold at the chip. The models are written
+from the mode's SDC without its ``set_driving_cell`` lines, so that no arc
+includes a board driver. Time the chip's scan paths with the shift models,
+in which ``test_clk`` is the only clock, and use the functional models in
+every other mode. Crossings inside the block do not show in a model.
+
+Both SDC files source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which counts the port budgets from the mean clock
+arrival at the block's registers. To read them elsewhere you need that file.
+Note that OpenSTA's ``report_lib_cell`` stops with a segmentation fault on
+these models, at the insertion-delay arcs that have no related pin. Reading
+the models and timing with them work.
+
+``make views`` ends with ``make views-check``, which reads the abstract back
+and compares it with the database, traces the chains from each
+``scan_out[i]`` back to ``scan_in[i]``, and reads and times each model in a
+top with one block. ``make views-cases`` shows each check failing on a bad
+input.
+
+Open items
+----------
+
+The block is not signed off. The fifth full sign-off run (commit
+``8d18bab``) passed DRC, LVS, crossings, equivalence, gate-level simulation
+and hold, recovery and output hold in both modes, and the own checks of the
+lane trees, the Gray buses, TopMetal2 and the scan chains. These items stay
+open, each with its figure from that run unless stated:
+
+- Setup in mode ``func`` at the slow corner, -0.121 ns on 4 endpoints of the
+  FIFO head register (-0.083 ns on 2 in the sixth run).
+- Electrical limits: capacitance over 300 fF at some LLR RAM capture
+  registers and placement buffers, and a few slews. The SRAM pins of shared
+  nets have buffers fixed under them since, not yet through a full run.
+- Skew of ``clk_core``, 0.825 ns at the slow corner against 0.6 ns.
+- The fifth run's die was larger than the frozen outline. The floorplan
+  takes the frozen outline since; the sixth run held it, and its other
+  misses (shift hold, and open nets of cells that its ECO inserted) are
+  taken back out in commit ``53e6244``.
+- Sign-off's record of the figures, which is written once a whole run
+  passes.
+
+The figures in `Clocks`_, `Supply`_ and `Test mode`_ come from the second
+full run, on the frozen outline and before the lane clusters; the fifth
+run's lane insertion is 0.976 to 1.059 ns at the slow corner.
+
+At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
+-55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No
+figure on this page rests on a typical-only model.
+
+Port positions
+--------------
+
+The table below is generated by ``make port-table`` from the final layout
+of the sixth full sign-off run (commit ``7a0182a``), whose floorplan and
+pins the later commits keep.
+
+.. include:: port_positions.rst

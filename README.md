@@ -11,89 +11,142 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled design of the first full sign-off run
-(`runs/signoff_first.rst`): the fold banks in the southwest, the LLR RAMs in
-the east column, the notch in the northwest.
+The picture is the routed layout of the fifth full sign-off run
+(`runs/signoff_fifth.rst`): the fold banks in the southwest, the LLR RAMs in
+the east column and the notch in the northwest.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (below). `make signoff` has
-run twice from a clean checkout through every stage to GDS; the second run
-(`runs/signoff_second.rst`, commit `dfbd51f`) passed 25 checks, DRC and LVS
-among them, and failed slack and one crossing entry, with electrical and
-record open. Every miss stands in `signoff/pending` with its figure. Flow
-changes made after it (capture registers under the SRAM pins, repair in both
-modes) were judged at global route only.
+The block is **not signed off**. `make signoff` has run six times from a
+clean checkout. The fifth run (`runs/signoff_fifth.rst`, commit `8d18bab`)
+passed 25 checks, DRC, LVS, crossings, equivalence, gate-level simulation,
+mutants and IR drop among them, and failed setup by 0.121 ns on 4
+endpoints, electrical limits and the outline goal: its floorplan still
+sized the L from the cells, which the RTL changes since the freeze had
+grown. The sixth run (`runs/signoff_sixth.rst`, commit `7a0182a`) holds the
+frozen outline and failed hold in the shift mode and 9 open nets of cells
+that its ECO stage had inserted; both causes are taken back out in commit
+`53e6244`, whose full run was not finished when these figures were written.
+Every miss stands in `signoff/pending` or below with its figure.
 
-| Target | Specification | Measured | Run |
+| Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | `signoff_second`, bench `test=workload` |
-| Setup, func, slow corner | slack not negative | -0.621 ns (76 endpoints) | `signoff_second` |
-| Setup, func, fast corner | slack not negative | +1.161 ns | `signoff_second` |
-| Hold, func, slow and fast | slack not negative | -0.018 ns and -0.096 ns | `signoff_second` |
-| Hold, shift, slow | slack not negative | -0.600 ns | `signoff_second` |
-| Skew, every domain | 0.6 ns | 0.386 ns worst (clk_core) | `signoff_second`, own clock-tree check |
-| Insertion, clk_core | 2.7 ns | 2.065 ns at slow | `signoff_second` |
-| Insertion, lane clocks | 1.2 ns | 1.093 to 1.288 ns at slow | `signoff_second` |
-| Gray bus spread and delay | 1.5 ns and 6 ns | 0.985 ns and 1.161 ns at slow | `signoff_second` |
-| Static IR drop | 3% per rail | 0.71% at the chip's feed points | `signoff_second` |
-| DRC and LVS | no marker | pass | `signoff_second` |
-| Starting utilization | 53% | 53% of the L core at the floorplan | `signoff_second` |
-| Cells | about 31,000 (ceiling 62,000) | 57,525 synthesized, 53,368 without buffers | `signoff_second` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | `signoff --only mutants` at `dfbd51f` |
-| Coverage | 90% lines and branches | 97.6% and 94.4% | `signoff --only coverage` at `dfbd51f` |
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | fifth run, bench `workload` |
+| Setup, func, slow corner | slack not negative | -0.121 ns (4 endpoints, FIFO head register); -0.083 ns in the sixth run | fifth run |
+| Hold, func and shift, slow and fast | slack not negative | +0.039 ns worst; the sixth run missed shift hold by 0.689 ns | fifth run |
+| Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | constraints, sign-off `sdc` check |
+| Skew, every domain | 0.6 ns | 0.825 ns on `clk_core` (miss), lanes 0.018 to 0.144 ns, `hclk` 0.009 ns | fifth run, own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.526 ns | fifth run, own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.976 to 1.059 ns | fifth run, own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | 1.348 and 2.472 ns at slow, 0.465 and 0.906 ns at fast | fifth run, Gray bus report |
+| Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% | floorplan stage |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 from commit `7386aef` on; the fifth run's die was 3,660,008 um2 (miss) | sixth and fifth runs |
+| Static IR drop | 3% per rail | 1.74% on the fifth run's larger die, 0.71% on the frozen one (second run) | fifth and second runs |
+| DRC and LVS | no marker | pass | fifth run |
+| Cells | about 31,000 (62,000 ceiling) | 59,997 synthesized, 55,859 without buffers and ties | fifth run, sign-off `size` check |
+| Mutants | 26 of 30, 14 of 20 control | 90% and 80% | fifth run |
+| Coverage | 90% lines and branches | 97.7% and 94.9% | fifth run |
+| TopMetal2 | nothing of the block | 0 shapes | fifth run, own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | fifth run, own scan shift simulation |
 
-Figures come from the runs named, recorded in `runs/runs.csv` with a record
-each in `runs/`.
+Figures come from the runs named, each listed in `runs/runs.csv` with a
+record in `runs/`.
 
-### RTL freeze
+### Release
 
-The RTL is frozen at the commit that declares it here: bench, mutants and
-coverage pass on it. Measured at the first full run: standard cells 911,308
-um2 after scan replacement (1,108,562 um2 routed, with the tree, repair and
-fill cells out), macros 577,600 um2, and at 53% starting utilization a die
-bounding box of 2,396.16 x 1,496.88 um with a notch of 798.72 x 748.44 um.
-Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.0 is the commit that carries this README. The block is **not
+signed off**: the release's figures are those of the fifth and sixth full
+runs named above, and the items below stay open. `make views` builds the
+hand-off views from the final database (`doc/integration.rst`, Hand-off
+views).
+
+### RTL freeze and later changes
+
+The RTL was frozen at commit `dfbd51f` with a die bounding box of 2,396.16 x
+1,496.88 um and a notch of 798.72 x 748.44 um, which the locked limits now
+hold as a goal on the die area. Each later RTL change has its reason in its
+commit message and, where a review found it, in `doc/design_review.rst`:
+
+- the FIFO's head entry in a register, and the LLR unit's pair compare
+  beside its multiply (global-route report of the third full run);
+- the fold banks' write pins driven from registers, with a third forwarding
+  level, and the fold increments as kept Kogge-Stone prefixes (hold cells on
+  the SRAM's data pins, then a ripple chain across the SRAM channel);
+- the LLR buffer's discard counts formed beside their compare, and the LLR
+  unit's scaled count over two cycles (placement and global-route reports);
+- 20-bit lane trims that wrap and clear only in reset, a 20-bit
+  `LANE_OFFSET`, a lane stopped 16 cycles after an enable that brings no
+  entry, and a tracking accumulator that keeps its remainder (review rows R1
+  to R4).
+
+The bench, coverage and mutants pass after them (fifth and sixth runs).
 
 ### Closed
 
-- Specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+- Specification (`doc/interface.rst`), plan with its derivations
+  (`doc/plan.rst`), review table with three reviews (`doc/design_review.rst`)
+  and integration notes for the chip team (`doc/integration.rst`).
 - RTL of every unit at full size, with the SRAMs, clock gates, clock muxes and
   synchronizers behind wrappers.
-- Self-checking testbench with an untimed reference model: all 11 runs pass,
-  on RTL and on the synthesized netlist.
-- Constraints for modes `func` and `shift`, and the flow from synthesis to
-  GDS, timing views and a scripted ECO stage, with the project's own checks.
+- Self-checking testbench with an untimed reference model: 12 runs holding 17
+  scenarios, on RTL and on the synthesized and final netlists.
+- Constraints for modes `func` and `shift` with the tester's timing in the
+  specification, and the flow from synthesis through an ECO stage to GDS,
+  the hand-off views (`make views`) and the project's own checks.
+- Lane clock trees: each lane's pins in one group and its flops in a cluster
+  beside them (`runs/cts_lane_clusters.rst`).
+- FIFO depth: the whole bench at depths 8 to 24. 16 is the smallest depth
+  that keeps every event; depths 8 to 14 lose events when a lane leads the
+  slowest running lane by more than `D - 7` slots (`runs/cell_counts.rst`),
+  which the plan now derives. Throughput is the same at every depth.
 
 ### Open
 
-- Setup at the slow corner, hold in the shift mode and at the fast corner,
-  recovery from `rst_n` in the shift mode, electrical limits, and the lane
-  clock trees' insertion delay (see `signoff/pending`). The lane flops are
-  not yet held at their pins: this OpenROAD's placer ignored a region without
-  a group and diverged with one (`runs/place_lane_regions.rst`).
-- Surviving mutants, which are within the bars: 14 and 15 (seen only in test
-  mode), 93 (the FIFO's soft-reset handshake, reachable only in test mode),
-  20 and 99 (a compare one step before a window edge, which only delays an
-  event that is placed in the same bin), 101 and 106 (not visible through a
-  compliant AHB master).
+- Setup at the slow corner: -0.121 ns on 4 endpoints of the FIFO head
+  register in the fifth run, -0.083 ns on 2 in the sixth, where the head
+  register's select waits for the deskew stage's pop decision. The next
+  step is to take the pop from a register, or to place the head registers
+  beside the deskew stages.
+- Electrical limits: capacitance over 300 fF at some capture registers of
+  the LLR RAMs and placement buffers (13 to 20 pins), and a few slews; the
+  SRAM pins of shared nets now have buffers fixed under them (commit
+  `53e6244`, not yet through a full run).
+- `clk_core` skew: 0.825 ns against 0.6 ns in the fifth run (own clock-tree
+  check).
+- Shift-mode hold: passed in the fifth run, missed in the sixth after a
+  constraint change that is undone in commit `53e6244`.
+- Record: no `runs/signoff.csv` yet; sign-off records its figures with
+  `--record` once a whole run passes, so no run can pass before that.
+- The chain description of `make views` failed on the fifth run's netlist
+  (fixed since, checked on that netlist by hand), so its views were not
+  all built.
+
+Surviving mutants, within the bars, are listed with their reasons in the
+sign-off record of the run named above.
 
 ## Test command
 
     make ci
 
-It runs `signoff run signoff/carabid_pcr.toml --only lock,design,bench,mutants,coverage`, the
-four-state check of the control outputs with Icarus (and its bad case), and
-the flow through placement with its checks: unconstrained endpoints and
-constraints that match nothing in both modes, legal macros, whole supply nets,
-`signoff run --early` on the placed database with its scan chains stitched, and the floorplan check with its
-bad cases. It prints `N passed, N failed`. `.ci/run` calls it.
+It runs `signoff run signoff/carabid_pcr.toml --only
+lock,design,bench,mutants,coverage`, the four-state check of the control
+outputs with Icarus (and its bad case), and the flow through placement and
+scan stitching with its checks: unconstrained endpoints and constraints that
+match nothing in both modes, legal macros, whole supply nets, `signoff run
+--early` on the placed database, and the floorplan check with its bad cases.
+It prints `N passed, N failed`. `.ci/run` calls it.
+
+`make signoff` builds everything from a clean build folder, runs `signoff run
+signoff/carabid_pcr.toml`, then each own check on its own (clock trees, Gray
+buses at both corners, TopMetal2, scan shift through every chain, the
+floorplan check, each check's bad cases) and builds and checks the hand-off
+views.
 
 ## Required tools
 
-- `signoff`, the sign-off command installed on the machine: every check of
-  function, logic, timing, layout and decks is its own.
+- `signoff`, the sign-off command installed on the machine. Every check of
+  function, logic, timing, layout and decks is its own, and only its `SIGNOFF
+  PASS` signs the block off.
 - Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
   KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`, with
   OpenROAD-flow-scripts' platform files under `$FLOW_HOME`.
@@ -103,25 +156,28 @@ bad cases. It prints `N passed, N failed`. `.ci/run` calls it.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench and reference model |
+| `tb/` | testbench, reference model and a Verilator runner for depth sweeps |
 | `tests/` | four-state check, bad inputs for the project's own checks (`tests/cases/`) |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks and reports |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
+| `scripts/` | the project's own checks, reports and generators |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, plan, review table |
-| `runs/` | table of runs, run records, layout picture |
+| `doc/` | specification, plan, review table, integration notes |
+| `runs/` | table of runs, run records, layout pictures |
 
 ## Building
 
     make synth        # Yosys, build/flow/1_synth.v
     make floorplan    # L-shaped die, SRAMs, pins, scan flops
     make pdn          # Metal5 and TopMetal1 grid
-    make place        # global and detailed placement, repair
+    make place        # port buffers, capture and lane clusters, placement, repair
+    make scan cts     # chains, clock trees
+    make global-route # global route and its repair alone, to judge a change
+    make route eco    # detailed routing, then the ECO on the extracted layout
+    make layout       # finishing and GDS
+    make views        # hand-off views into build/flow/views
+    make signoff      # everything from a clean build, sign-off, own checks, views
     make cell-counts  # cells by unit at FIFO depths 8, 16 and 24
-    make scan cts route finish views   # chains, clock trees, routing, GDS, LEF, timing views
-    make eco          # a scripted timing ECO round on the finished layout
-    make signoff      # everything from a clean build, then signoff and the own checks
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the
 content of its inputs changes.
