@@ -31,6 +31,5 @@ The summary lines of both corners:
    PASS at the slow corner: 12 of 12 buses, worst spread 1.348 ns (time base to lane 2), worst delay 2.472 ns (time base to lane 3), parasitics extracted
    PASS at the fast corner: 12 of 12 buses, worst spread 0.465 ns (time base to lane 2), worst delay 0.906 ns (FIFO 1 write pointer), parasitics extracted
 
-The worst spread, 1.348 ns on the time base into lane 2, is the closest
-figure to its limit; lanes 2 and 3 sit furthest from the time base at the
-inner corner.
+The worst spread, 1.348 ns on the time base into lane 2, is the figure
+closest to its limit.
