@@ -21,8 +21,26 @@ span split and the chain description, so the tree was built with them.
    FAIL  clocks: slew/func/typ_1p20V_25C 156.94 ps (at most 150),
            u_fold_hist.g_increment[1].u_captured.value[12]/CLK; 1 pin
 
-The outline now holds (2,396.16 x 1,496.88 um). Two changes of this run
-went wrong and are undone:
+DRC, the outline goal, crossings, equivalence, gate-level simulation,
+mutants and IR drop passed; sign-off's verdict was FAIL with 22 checks
+passed. The own checks:
+
+.. code-block:: text
+
+   check_clock_tree: lane_clk0    746 sinks, insertion 1.033 ns, skew 0.143 ns
+   check_clock_tree: FAIL clk_core skew 0.693 ns over 0.60 ns
+   check_gray_buses: FAIL time base to lane 3: spread 2.418 ns over 1.50 ns
+   check_gray_buses: FAIL at the slow corner: 4 failures, 12 of 12 buses found
+   check_gray_buses: PASS at the fast corner: 12 of 12 buses, worst spread 0.833 ns
+   check_topmetal2: PASS
+   scan_shift: PASS 8 chains
+
+The Gray time base into the four lanes missed its spread limit at the slow
+corner (1.74 to 2.42 ns, against 1.35 ns in the fifth run); the FIFO
+pointers passed. The time base leaves one register for all four lanes, so
+its bits' wires differ in length, and nothing in the flow holds them
+together. The outline now holds (2,396.16 x 1,496.88 um). Two changes of
+this run went wrong and are undone:
 
 - The repair constraints had left out the flops' functional inputs under
   test_clk, on the reading that sign-off's shift mode holds scan_en at 1.

@@ -24,8 +24,9 @@ mutants and IR drop among them, and failed setup by 0.121 ns on 4
 endpoints, electrical limits and the outline goal: its floorplan still
 sized the L from the cells, which the RTL changes since the freeze had
 grown. The sixth run (`runs/signoff_sixth.rst`, commit `7a0182a`) holds the
-frozen outline and failed hold in the shift mode and 9 open nets of cells
-that its ECO stage had inserted; both causes are taken back out in commit
+frozen outline and failed hold in the shift mode, 9 open nets of cells
+that its ECO stage had inserted, and the Gray time base's spread at the slow
+corner (2.42 ns against 1.5 ns); the first two causes are taken back out in commit
 `53e6244`, whose full run was not finished when these figures were written.
 Every miss stands in `signoff/pending` or below with its figure.
 
@@ -38,7 +39,7 @@ Every miss stands in `signoff/pending` or below with its figure.
 | Skew, every domain | 0.6 ns | 0.825 ns on `clk_core` (miss), lanes 0.018 to 0.144 ns, `hclk` 0.009 ns | fifth run, own clock-tree check |
 | Insertion, `clk_core` | 2.7 ns at slow | 2.526 ns | fifth run, own clock-tree check |
 | Insertion, lane clocks | 1.2 ns at slow | 0.976 to 1.059 ns | fifth run, own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | 1.348 and 2.472 ns at slow, 0.465 and 0.906 ns at fast | fifth run, Gray bus report |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | 1.348 and 2.472 ns at slow, 0.465 and 0.906 ns at fast; the sixth run's time base missed at slow (2.418 ns) | fifth run, Gray bus report |
 | Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% | floorplan stage |
 | Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 from commit `7386aef` on; the fifth run's die was 3,660,008 um2 (miss) | sixth and fifth runs |
 | Static IR drop | 3% per rail | 1.74% on the fifth run's larger die, 0.71% on the frozen one (second run) | fifth and second runs |
@@ -111,8 +112,11 @@ The bench, coverage and mutants pass after them (fifth and sixth runs).
   the LLR RAMs and placement buffers (13 to 20 pins), and a few slews; the
   SRAM pins of shared nets now have buffers fixed under them (commit
   `53e6244`, not yet through a full run).
-- `clk_core` skew: 0.825 ns against 0.6 ns in the fifth run (own clock-tree
-  check).
+- `clk_core` skew: 0.825 ns against 0.6 ns in the fifth run and 0.693 ns in
+  the sixth (own clock-tree check).
+- Gray time base spread at the slow corner: 1.348 ns in the fifth run,
+  2.418 ns in the sixth (own Gray bus report). Its bits leave one register
+  for all four lanes, and the flow does not yet hold their wires together.
 - Shift-mode hold: passed in the fifth run, missed in the sixth after a
   constraint change that is undone in commit `53e6244`.
 - Record: no `runs/signoff.csv` yet; sign-off records its figures with
