@@ -11,8 +11,8 @@ registers do is in the interface document, and how the block is built is in
 the plan.
 
 The block is not signed off yet. Every figure below names the run that made
-it: the second full sign-off run (commit ``dfbd51f``) or the fifth (commit
-``8d18bab``), each recorded in the run records. The open items are listed at
+it: the second full sign-off run (commit ``dfbd51f``) or the seventh, the
+release run (commit ``53e6244``), each recorded in the run records. The open items are listed at
 the end.
 
 Outline and placement
@@ -396,28 +396,30 @@ input.
 Open items
 ----------
 
-The block is not signed off. The fifth full sign-off run (commit
-``8d18bab``) passed DRC, LVS, crossings, equivalence, gate-level simulation
-and hold, recovery and output hold in both modes, and the own checks of the
-lane trees, the Gray buses, TopMetal2 and the scan chains. These items stay
-open, each with its figure from that run unless stated:
+The block is not signed off. The seventh full sign-off run (commit
+``53e6244``), the release run, holds the frozen outline and passed DRC,
+LVS, crossings, equivalence, gate-level simulation, IR drop (2.23% with the
+feed above), clock slew, and hold, recovery and output hold in both modes,
+and the own checks of the lane trees, TopMetal2 and the scan chains. These
+items stay open, each with its figure from that run:
 
-- Setup in mode ``func`` at the slow corner, -0.121 ns on 4 endpoints of the
-  FIFO head register (-0.083 ns on 2 in the sixth run).
-- Electrical limits: capacitance over 300 fF at some LLR RAM capture
-  registers and placement buffers, and a few slews. The SRAM pins of shared
-  nets have buffers fixed under them since, not yet through a full run.
-- Skew of ``clk_core``, 0.825 ns at the slow corner against 0.6 ns.
-- The fifth run's die was larger than the frozen outline. The floorplan
-  takes the frozen outline since; the sixth run held it, and its other
-  misses (shift hold, and open nets of cells that its ECO inserted) are
-  taken back out in commit ``53e6244``.
+- Setup in mode ``func`` at the slow corner, -0.080 ns on 2 endpoints, from
+  the FIFO head register into the deskew stage's adder.
+- Electrical limits: 7 LLR RAM capture registers drive up to 322 fF against
+  300 fF, and 2 fold bank data pins see up to 0.83 ns of slew.
+- Skew of ``clk_core``, 0.620 ns at the slow corner against 0.6 ns.
+- Spread of the Gray time base into the four lanes at the slow corner,
+  1.698 to 1.765 ns against 1.5 ns. The FIFO pointers pass, and every bus
+  passes at the fast corner.
 - Sign-off's record of the figures, which is written once a whole run
   passes.
 
 The figures in `Clocks`_, `Supply`_ and `Test mode`_ come from the second
-full run, on the frozen outline and before the lane clusters; the fifth
-run's lane insertion is 0.976 to 1.059 ns at the slow corner.
+full run, on the frozen outline and before the lane clusters. In the
+seventh run the lane insertion is 1.015 to 1.059 ns and ``clk_core``'s
+2.356 ns at the slow corner, and the mean arrivals at the registers are
+2.022 ns (``clk_core``), 0.956 to 0.993 ns (lanes), 0.762 ns (``hclk``) and
+1.975 ns (``test_clk``) at the slow corner.
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No

@@ -11,44 +11,41 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of the fifth full sign-off run
-(`runs/signoff_fifth.rst`): the fold banks in the southwest, the LLR RAMs in
+The picture is the routed layout of the seventh full sign-off run
+(`runs/signoff_seventh.rst`): the fold banks in the southwest, the LLR RAMs in
 the east column and the notch in the northwest.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run six times from a
-clean checkout. The fifth run (`runs/signoff_fifth.rst`, commit `8d18bab`)
-passed 25 checks, DRC, LVS, crossings, equivalence, gate-level simulation,
-mutants and IR drop among them, and failed setup by 0.121 ns on 4
-endpoints, electrical limits and the outline goal: its floorplan still
-sized the L from the cells, which the RTL changes since the freeze had
-grown. The sixth run (`runs/signoff_sixth.rst`, commit `7a0182a`) holds the
-frozen outline and failed hold in the shift mode, 9 open nets of cells
-that its ECO stage had inserted, and the Gray time base's spread at the slow
-corner (2.42 ns against 1.5 ns); the first two causes are taken back out in commit
-`53e6244`, whose full run was not finished when these figures were written.
-Every miss stands in `signoff/pending` or below with its figure.
+The block is **not signed off**. `make signoff` has run seven times from a
+clean checkout. The seventh run (`runs/signoff_seventh.rst`, commit
+`53e6244`) holds the frozen outline and passed 26 checks, DRC, LVS, the
+outline goal, crossings, equivalence, gate-level simulation, mutants, clock
+slew and IR drop among them, and hold in both modes at every corner. It
+failed setup by 0.080 ns on 2 endpoints and the electrical limits on 9 pins,
+with the record open, and the own checks found `clk_core`'s skew 0.020 ns
+over its bound and the Gray time base's spread over its bound at the slow
+corner. Every miss stands in `signoff/pending` with its figure.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | fifth run, bench `workload` |
-| Setup, func, slow corner | slack not negative | -0.121 ns (4 endpoints, FIFO head register); -0.083 ns in the sixth run | fifth run |
-| Hold, func and shift, slow and fast | slack not negative | +0.039 ns worst; the sixth run missed shift hold by 0.689 ns | fifth run |
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | seventh run, bench `workload` |
+| Setup, func, slow corner | slack not negative | -0.080 ns (2 endpoints, FIFO head register into the deskew adder) | seventh run |
+| Hold, func and shift, slow and fast | slack not negative | +0.031 ns worst | seventh run |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | 0.825 ns on `clk_core` (miss), lanes 0.018 to 0.144 ns, `hclk` 0.009 ns | fifth run, own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.526 ns | fifth run, own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 0.976 to 1.059 ns | fifth run, own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | 1.348 and 2.472 ns at slow, 0.465 and 0.906 ns at fast; the sixth run's time base missed at slow (2.418 ns) | fifth run, Gray bus report |
-| Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% | floorplan stage |
-| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 from commit `7386aef` on; the fifth run's die was 3,660,008 um2 (miss) | sixth and fifth runs |
-| Static IR drop | 3% per rail | 1.74% on the fifth run's larger die, 0.71% on the frozen one (second run) | fifth and second runs |
-| DRC and LVS | no marker | pass | fifth run |
-| Cells | about 31,000 (62,000 ceiling) | 59,997 synthesized, 55,859 without buffers and ties | fifth run, sign-off `size` check |
-| Mutants | 26 of 30, 14 of 20 control | 90% and 80% | fifth run |
-| Coverage | 90% lines and branches | 97.7% and 94.9% | fifth run |
-| TopMetal2 | nothing of the block | 0 shapes | fifth run, own TopMetal2 check |
-| Scan shift | every chain | 8 chains pass | fifth run, own scan shift simulation |
+| Skew, every domain | 0.6 ns | `clk_core` 0.620 ns (miss), lanes 0.020 to 0.151 ns, `hclk` 0.114 ns | seventh run, own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.356 ns | seventh run, own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 1.015 to 1.059 ns | seventh run, own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | FIFO pointers 0.411 to 1.164 ns and at most 2.160 ns at slow; time base 1.698 to 1.765 ns at slow (miss); all pass at fast (0.597 and 0.857 ns) | seventh run, Gray bus report (`runs/gray_buses_seventh.rst`) |
+| Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | floorplan stage |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | seventh run, sign-off `goals` |
+| Static IR drop | 3% per rail | 2.23% (26.8 mV) at 94.0 mW, fed every 100 um | seventh run |
+| DRC and LVS | no marker | pass | seventh run |
+| Cells | about 31,000 (62,000 ceiling) | 59,997 synthesized, 55,859 without buffers and ties | seventh run, sign-off `size` check |
+| Mutants | 26 of 30, 14 of 20 control | 90% and 80% | seventh run |
+| Coverage | 90% lines and branches | 97.7% and 94.9% | seventh run |
+| TopMetal2 | nothing of the block | 0 shapes | seventh run, own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | seventh run, own scan shift simulation |
 
 Figures come from the runs named, each listed in `runs/runs.csv` with a
 record in `runs/`.
@@ -56,10 +53,11 @@ record in `runs/`.
 ### Release
 
 Release 1.0 is the commit that carries this README. The block is **not
-signed off**: the release's figures are those of the fifth and sixth full
-runs named above, and the items below stay open. `make views` builds the
-hand-off views from the final database (`doc/integration.rst`, Hand-off
-views).
+signed off**. Its release run is the seventh full run, from commit
+`53e6244`; the release commit differs from it only in the run records,
+documents and the pending list, none of which the flow reads. `make views`
+builds the hand-off views from the final database (`doc/integration.rst`,
+Hand-off views).
 
 ### RTL freeze and later changes
 
@@ -80,7 +78,7 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   entry, and a tracking accumulator that keeps its remainder (review rows R1
   to R4).
 
-The bench, coverage and mutants pass after them (fifth and sixth runs).
+The bench, coverage and mutants pass after them (seventh run).
 
 ### Closed
 
@@ -103,27 +101,20 @@ The bench, coverage and mutants pass after them (fifth and sixth runs).
 
 ### Open
 
-- Setup at the slow corner: -0.121 ns on 4 endpoints of the FIFO head
-  register in the fifth run, -0.083 ns on 2 in the sixth, where the head
-  register's select waits for the deskew stage's pop decision. The next
-  step is to take the pop from a register, or to place the head registers
-  beside the deskew stages.
-- Electrical limits: capacitance over 300 fF at some capture registers of
-  the LLR RAMs and placement buffers (13 to 20 pins), and a few slews; the
-  SRAM pins of shared nets now have buffers fixed under them (commit
-  `53e6244`, not yet through a full run).
-- `clk_core` skew: 0.825 ns against 0.6 ns in the fifth run and 0.693 ns in
-  the sixth (own clock-tree check).
-- Gray time base spread at the slow corner: 1.348 ns in the fifth run,
-  2.418 ns in the sixth (own Gray bus report). Its bits leave one register
-  for all four lanes, and the flow does not yet hold their wires together.
-- Shift-mode hold: passed in the fifth run, missed in the sixth after a
-  constraint change that is undone in commit `53e6244`.
+- Setup at the slow corner: -0.080 ns on 2 endpoints, from the FIFO head
+  register into the deskew stage's adder (seventh run). The earlier misses
+  on this path were -0.121 ns (fifth) and -0.083 ns (sixth).
+- Electrical limits: 7 LLR RAM capture registers drive 301 to 322 fF against
+  300 fF, and 2 fold bank data pins see up to 0.83 ns of slew behind their
+  hold delay cells (seventh run).
+- `clk_core` skew: 0.620 ns against 0.6 ns at the slow corner (seventh run;
+  0.825 ns in the fifth).
+- Gray time base spread at the slow corner: 1.698 to 1.765 ns against
+  1.5 ns on the four time base buses (seventh run; 1.348 ns in the fifth).
+  Its bits leave one register for all four lanes, and the flow does not yet
+  hold their wires together.
 - Record: no `runs/signoff.csv` yet; sign-off records its figures with
   `--record` once a whole run passes, so no run can pass before that.
-- The chain description of `make views` failed on the fifth run's netlist
-  (fixed since, checked on that netlist by hand), so its views were not
-  all built.
 
 Surviving mutants, within the bars, are listed with their reasons in the
 sign-off record of the run named above.
