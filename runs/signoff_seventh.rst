@@ -1,7 +1,8 @@
 Seventh full sign-off run
 =========================
 
-``make signoff`` ran from a clean clone of commit ``53e6244`` on 8 threads,
+``make signoff`` ran from a clean clone of commit ``53e6244`` on 8 threads, in
+107 minutes,
 with the frozen outline, the SRAM pin buffers and the test_clk buffer placed
 before routing, and the repair constraints that time test_clk captures. The
 layout reached GDS and sign-off ran every check.
@@ -40,8 +41,13 @@ is 2.23% (26.8 mV) at 94.0 mW with the chip's feed every 100 um.
    check_gray_buses: PASS at the fast corner: 12 of 12 buses, worst spread 0.597 ns
    check_topmetal2: PASS
    scan_shift: PASS 8 chains
+   chain_description: PASS 8 chains traced from scan_in to scan_out
+   views-check: PASS every view in build/flow/views
+   views-cases: every check failed its bad input
 
-The Gray time base into the four lanes misses its spread at the slow corner
+Of the own checks only the clock-tree check (``clk_core``'s skew) and the
+Gray bus report at the slow corner failed; the bad cases, the floorplan
+check and the hand-off views ran after them and passed. The Gray time base into the four lanes misses its spread at the slow corner
 (1.698 to 1.765 ns against 1.5 ns); the eight FIFO pointer buses pass. The
 remaining setup miss is the FIFO head register into the deskew adder, and
 the electrical misses are two fold data pins behind their hold delay cells
