@@ -297,9 +297,12 @@ Gray buses
 Each Gray bus (the time base into each lane, and each FIFO's write and read
 pointers) must keep a spread of at most 1.5 ns across its bits at the first
 synchronizer and at most 6 ns from launch to capture, at both corners. The
-source register and its synchronizer's first stage are placed together as a
-group near the boundary between the two domains, and the project's own script
-reports each bus's spread and delay.
+project's own script reports each bus's spread and delay. The time base has
+one Gray register for each lane (kept apart in synthesis), and the placement
+puts each bit of it in the free site beside the synchronizer flop that it
+feeds, in the lane's cluster. A single register for the four lanes sent its
+bits over 600 to 1,000 um of unequal wires, and their spread at a lane was
+1.698 to 1.765 ns at the slow corner in the seventh sign-off run.
 
 Floorplan
 ---------

@@ -24,8 +24,8 @@ $(BUILD)/4_scan.odb: $(BUILD)/4_place.odb flow/scan_stitch.tcl
 	$(BACKEND_OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/4_scan.log | grep -E "^scan:|RSZ-00|DPL-0|ERROR"
 	@test -f $@
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/cts.tcl scripts/report_slack.tcl constraints/func.sdc flow/repair.sdc
-	$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log | grep -E "^cts:|CTS-0098|CTS-0102|RSZ-00|ERROR"
+$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/cts.tcl flow/balance_gates.tcl scripts/report_slack.tcl constraints/func.sdc flow/repair.sdc
+	$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log | grep -E "^cts:|^balance_gates:|CTS-0098|CTS-0102|RSZ-00|ERROR"
 	@test -f $@
 
 $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl flow/repair.sdc
@@ -49,11 +49,16 @@ $(BUILD)/%_final.gds: $(BUILD)/%_final.odb scripts/stream_gds.py
 	@test -f $@
 
 # The timing and electrical ECO on the routed database, on its own
-# extraction
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl scripts/scale_spef.py flow/repair.sdc
-	$(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract.log | grep -E "^eco_extract:|ERROR"
-	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log | grep -E "^eco:|RSZ-00|ERROR"
-	@test -f $@
+# extraction, in two rounds: the second judges the first's new routes
+define eco_round
+	ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/$(2)_extract.log | grep -E "^eco_extract:|ERROR"
+	ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2).log | grep -E "^eco:|RSZ-00|ERROR"
+	@test -f $(BUILD)/$(2).odb
+endef
+$(BUILD)/6_eco1.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl scripts/scale_spef.py flow/repair.sdc
+	$(call eco_round,6_route,6_eco1)
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco1.odb
+	$(call eco_round,6_eco1,6_eco)
 
 # Own checks on the final layout. The parasitics are sign-off's extraction,
 # so they run after it; every check runs, and any failure fails the target.

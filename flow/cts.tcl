@@ -93,6 +93,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc flow/repair.sdc
 estimate_parasitics -placement
+
+# Delay each clock gate's branch to the free tree's mean arrival
+source flow/balance_gates.tcl
+puts "cts: [balance_gated_branches clk_core 4] buffers added ahead of clock gates"
+detailed_placement
+estimate_parasitics -placement
 puts "cts: before repair, setup [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 report_clock_skew > $reports/cts_skew_before_repair.txt
 

@@ -3,7 +3,14 @@
 source flow/settings.tcl
 source scripts/report_slack.tcl
 source scripts/path_classes.tcl
-load_design $build/6_route.odb
+# One round: the routed database in, the repaired one out. make runs two
+# rounds, the second on the first's routed wires, since the resizer judges
+# its new and moved nets without parasitics (EST-0027) and their routes
+# differ: in the seventh run the one round left -0.080 ns that it had seen
+# met.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
+load_design $build/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc flow/repair.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -15,15 +22,49 @@ set block [ord::get_db_block]
 # the database in memory and the detailed router then stops on them
 # (DRT-1010)
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco_$corner.spef
+  read_spef -corner $corner $build/${eco_out}_$corner.spef
 }
-report_slack_by_clock $reports/eco_slack_before.txt eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+report_slack_by_clock $reports/${eco_out}_slack_before.txt eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_out}_electrical_before.txt
 
 # Keep a list of the cells before repair, so that only new and changed
 # cells move in legalization
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# Upsize the driver of each pin over its slew or capacitance limit on the
+# extracted wires, where a stronger cell of the same function exists. The
+# resizer's own repair below judges a net without its wires (EST-0027), and
+# one round of it left seven capture registers over 300 fF.
+set stronger {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
+}
+set file [open $reports/${eco_out}_electrical_before.txt]
+set section ""
+set drivers [dict create]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+  if {$section eq "fanout" || ![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins $name]
+  if {$pin eq ""} { error "eco: no pin $name from the violation report" }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
+  foreach driver $pin { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+}
+close $file
+set sized 0
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[dict exists $stronger $master]} {
+    replace_cell $cell [dict get $stronger $master]
+    incr sized
+  }
+}
+puts "eco: $sized drivers of [dict size $drivers] over a slew or capacitance limit upsized"
 
 # Upsize the drivers of clock pins whose slew is high at the slow corner.
 # Sign-off holds clock pins to 150 ps at the typical corner, about 190 ps
@@ -84,15 +125,15 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${eco_out}_route_drc.rpt -verbose 1
 
 # Repair the antennas of the rerouted nets
 set rounds 0
-while {[check_antennas -report_file $reports/eco_antenna.txt] && $rounds < 3} {
+while {[check_antennas -report_file $reports/${eco_out}_antenna.txt] && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   global_connect
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${eco_out}_route_drc.rpt -verbose 1
   incr rounds
 }
-write_db $build/6_eco.odb
-puts "eco: written $build/6_eco.odb after $rounds antenna rounds"
+write_db $build/$eco_out.odb
+puts "eco: written $build/$eco_out.odb after $rounds antenna rounds"

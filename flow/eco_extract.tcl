@@ -1,7 +1,9 @@
 # Extraction for the ECO
 
 source flow/settings.tcl
-load_design $build/6_route.odb
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
+load_design $build/$eco_in.odb
 
 # Extract the routed wires with the kit's rules. They are nominal only, and
 # sign-off takes 1.12 and 0.88 times their capacitance at the slow and fast
@@ -9,8 +11,8 @@ load_design $build/6_route.odb
 # capacitance and slew.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set nominal $build/6_eco_nominal.spef
+set nominal $build/${eco_out}_nominal.spef
 write_spef $nominal
-exec python3 scripts/scale_spef.py $nominal 1.12 $build/6_eco_slow.spef
-exec python3 scripts/scale_spef.py $nominal 0.88 $build/6_eco_fast.spef
-puts "eco_extract: written $build/6_eco_slow.spef and $build/6_eco_fast.spef"
+exec python3 scripts/scale_spef.py $nominal 1.12 $build/${eco_out}_slow.spef
+exec python3 scripts/scale_spef.py $nominal 0.88 $build/${eco_out}_fast.spef
+puts "eco_extract: written $build/${eco_out}_slow.spef and $build/${eco_out}_fast.spef"

@@ -111,6 +111,13 @@ foreach sram [$block getInsts] {
       if {![string match sg13g2_sdf* [$master getName]] || [dict exists $seen [$inst getName]]} continue
       set target [expr {($x - [$master getWidth] / 2) / $site_width * $site_width}]
       if {[string match B_DOUT* $pin] && [$other isInputSignal]} {
+        # The capture register drives the read data across the die, over
+        # the 300 fF that the small flop allows (seven of them at 301 to
+        # 322 fF in the seventh sign-off run): take the strong flop
+        if {[$master getName] eq "sg13g2_sdfrbpq_1"} {
+          set master [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+          $inst swapMaster $master
+        }
         lappend loads [list $target $y $inst [$master getWidth]]
         dict set seen [$inst getName] 1
       } elseif {[regexp {^(A_ADDR|A_WEN|A_MEN|B_ADDR|B_REN|B_MEN)} $pin] && [$other isOutputSignal]
@@ -128,10 +135,12 @@ foreach sram [$block getInsts] {
 puts "place: $captured capture registers and $drivers pin registers fixed under their SRAM pins"
 
 # Give each SRAM its own buffer on every input net that it shares with
-# another SRAM (the LLR RAMs' write address, data and enables), fixed under
-# its pin in the same row. The macro's Liberty sets no slew limit, so repair
-# leaves such a pin at the end of a long net (2.2 ns of slew in the fifth
-# run, against the 0.595 ns range of its tables).
+# another SRAM (the LLR RAMs' write address, data and enables), and on every
+# input net whose driver is not fixed under the pins (the fold banks' write
+# data), fixed under its pin. The macro's Liberty sets no slew limit, so
+# repair leaves such a pin at the end of a long net (2.2 ns of slew in the
+# fifth run, and 0.83 ns on fold write data behind its hold delay cells in
+# the seventh, against the 0.595 ns range of its tables).
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set pin_buffers 0
 foreach sram [$block getInsts] {
@@ -141,15 +150,20 @@ foreach sram [$block getInsts] {
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
+    if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
     set srams_on_net [lsort -unique [lmap load [$net getITerms] {
       expr {[[[$load getInst] getMaster] getName] eq $sram_master ? [[$load getInst] getName] : ""}
     }]]
-    if {[llength [lsearch -all -inline -not $srams_on_net ""]] < 2} continue
     set driven 0
+    set driver_fixed 0
     foreach load [$net getITerms] {
-      if {[$load isOutputSignal] && ![string match sg13g2_tie* [[[$load getInst] getMaster] getName]]} { set driven 1 }
+      if {[$load isOutputSignal] && ![string match sg13g2_tie* [[[$load getInst] getMaster] getName]]} {
+        set driven 1
+        if {[[$load getInst] getPlacementStatus] eq "FIRM"} { set driver_fixed 1 }
+      }
     }
     if {!$driven} continue
+    if {[llength [lsearch -all -inline -not $srams_on_net ""]] < 2 && $driver_fixed} continue
     set name "sram_pin_buffer_$pin_buffers"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set output [odb::dbNet_create $block ${name}_out]
@@ -165,7 +179,7 @@ foreach sram [$block getInsts] {
   }
   fix_under_pins $sram $buffers 2
 }
-puts "place: $pin_buffers buffers fixed under the SRAM pins of shared nets"
+puts "place: $pin_buffers buffers fixed under the SRAM pins of shared nets and of nets from loose drivers"
 
 # Place each lane's flops as one cluster beside the lane's pins, so that
 # the lane's tree stays within a few hundred microns of its clock pin. The
@@ -241,6 +255,27 @@ foreach lane {0 1 2 3} {
   }
   set fixed_cells [lrange $fixed_cells 0 end-1]
 }
+
+# Put each lane's copy of the Gray time base beside the synchronizer stage
+# that it feeds, in the free site next to that flop, so that every bit of
+# the bus crosses a few microns of wire. The cluster leaves every other
+# site of a row free.
+set time_copies 0
+foreach inst [$block getInsts] {
+  if {![string match {u_symbol_timer.time_gray*} [$inst getName]]} continue
+  set target ""
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[string match {u_lane_rx*.u_time_sync.stage1*} [[$iterm getInst] getName]]} {
+      set target [$iterm getInst]
+    }
+  }
+  if {$target eq ""} { error "place: [$inst getName] feeds no time synchronizer" }
+  lassign [$target getLocation] x y
+  fix_in_row $inst [expr {$x + [[$target getMaster] getWidth]}] $y
+  incr time_copies
+}
+if {$time_copies != 48} { error "place: $time_copies time base copies found, 48 expected" }
+puts "place: $time_copies time base copies fixed beside their synchronizers"
 
 # Put a buffer at each signal port, so that no port meets logic directly.
 # Clock ports get the trees' root buffers, and the scan ports, tied off

@@ -99,7 +99,7 @@ module carabid_pcr
 
   // Time base and windows
   logic [11:0] time_base;
-  logic [11:0] time_gray;
+  logic [LANES-1:0][11:0] time_gray;
   logic        windows_open;
   logic        start;
   logic        current_half;
@@ -200,7 +200,7 @@ module carabid_pcr
     .clk             (lane_clk[0]),
     .rst_n           (lane_rst_n[0]),
     .lane_data       (lane_data0),
-    .time_gray       (time_gray),
+    .time_gray       (time_gray[0]),
     .wr_valid        (wr_valid[0]),
     .wr_entry        (wr_entry[0]),
     .wr_full         (wr_full[0]),
@@ -286,7 +286,7 @@ module carabid_pcr
     .clk             (lane_clk[1]),
     .rst_n           (lane_rst_n[1]),
     .lane_data       (lane_data1),
-    .time_gray       (time_gray),
+    .time_gray       (time_gray[1]),
     .wr_valid        (wr_valid[1]),
     .wr_entry        (wr_entry[1]),
     .wr_full         (wr_full[1]),
@@ -372,7 +372,7 @@ module carabid_pcr
     .clk             (lane_clk[2]),
     .rst_n           (lane_rst_n[2]),
     .lane_data       (lane_data2),
-    .time_gray       (time_gray),
+    .time_gray       (time_gray[2]),
     .wr_valid        (wr_valid[2]),
     .wr_entry        (wr_entry[2]),
     .wr_full         (wr_full[2]),
@@ -458,7 +458,7 @@ module carabid_pcr
     .clk             (lane_clk[3]),
     .rst_n           (lane_rst_n[3]),
     .lane_data       (lane_data3),
-    .time_gray       (time_gray),
+    .time_gray       (time_gray[3]),
     .wr_valid        (wr_valid[3]),
     .wr_entry        (wr_entry[3]),
     .wr_full         (wr_full[3]),

@@ -14,7 +14,7 @@ module symbol_timer
   input  logic [7:0]  step,
 
   output logic [11:0] time_base,
-  output logic [11:0] time_gray,
+  output logic [3:0][11:0] time_gray,
 
   output logic        windows_open,
   output logic        start,
@@ -45,10 +45,24 @@ module symbol_timer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_base <= '0;
-      time_gray <= '0;
     end else begin
       time_base <= time_next;
-      time_gray <= time_next ^ (time_next >> 1);
+    end
+  end
+
+  // Give each lane a Gray register of its own, so that the layout can put
+  // each one beside that lane's synchronizer and every bit of the bus
+  // crosses a few microns of wire. One register for all four lanes sent
+  // its bits over 600 to 1,000 um of unequal wires, and their spread at a
+  // lane reached 1.765 ns against the 1.5 ns limit (seventh sign-off run).
+  // keep stops synthesis from merging the equal copies.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_gray <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        time_gray[lane] <= time_next ^ (time_next >> 1);
+      end
     end
   end
 
