@@ -92,7 +92,12 @@ global_route -start_incremental
 # resizer times its new nets without parasitics (EST-0027).
 repair_design -slew_margin 20 -cap_margin 25
 repair_design -slew_margin 20 -cap_margin 25
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,clone"
+# Setup by sizing alone: a pin swap or a clone leaves nets whose extracted
+# wires no longer match their pins, and the resizer then judges them
+# without their wire delay. On the seventh run's database a swap on the
+# worst path's long net showed -0.080 ns as +0.066 ns, and the routed
+# result was -0.07 ns.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup"
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 
 # Lock the cells that repair left alone, then legalize and route what changed
