@@ -101,11 +101,13 @@ backend-cases: $(BUILD)/6_final.gds
 # Sign-off from a clean build: every stage to GDS, sign-off in both modes
 # at both corners, each own check on its own so that one failure hides no
 # other, then the hand-off views
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory layout
 	@status=0; \
-	signoff run signoff/carabid_pcr.toml -j $(THREADS) || status=1; \
+	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in backend-checks backend-cases check-floorplan views views-cases; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
