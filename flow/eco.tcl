@@ -21,27 +21,32 @@ set block [ord::get_db_block]
 # (flow/eco_extract.tcl), because extraction drops the router's patches from
 # the database in memory and the detailed router then stops on them
 # (DRT-1010)
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${eco_out}_$corner.spef
-}
-report_slack_by_clock $reports/${eco_out}_slack_before.txt eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_out}_electrical_before.txt
+# First the slow corner's wires with a tenth more capacitance, to find the
+# drivers near their limits: in the eighth run a repair buffer that this
+# stage had found within its limit came out of routing at 600.1 fF against
+# 600 fF.
+read_spef -corner fast $build/${eco_out}_fast.spef
+read_spef -corner slow $build/${eco_out}_slow_margin.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_out}_electrical_margin.txt
 
 # Keep a list of the cells before repair, so that only new and changed
 # cells move in legalization
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# Upsize the driver of each pin over its slew or capacitance limit on the
-# extracted wires, where a stronger cell of the same function exists. The
-# resizer's own repair below judges a net without its wires (EST-0027), and
-# one round of it left seven capture registers over 300 fF.
+# Upsize the driver of each pin over its slew or capacitance limit on those
+# wires, where a stronger cell of the same function exists. This replaces
+# the resizer's repair_design: its new buffers make nets without extracted
+# wires, which the resizer then times without wire delay (EST-0027). In the
+# eighth run a path through such a buffer read as met and came out of
+# routing at -0.461 ns, and one repair_design round had also left seven
+# capture registers over 300 fF in the seventh.
 set stronger {
   sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
   sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
 }
-set file [open $reports/${eco_out}_electrical_before.txt]
+set file [open $reports/${eco_out}_electrical_margin.txt]
 set section ""
 set drivers [dict create]
 foreach line [split [read $file] "\n"] {
@@ -64,7 +69,12 @@ foreach name [dict keys $drivers] {
     incr sized
   }
 }
-puts "eco: $sized drivers of [dict size $drivers] over a slew or capacitance limit upsized"
+puts "eco: $sized drivers of [dict size $drivers] within a tenth of a slew or capacitance limit upsized"
+
+# Then the slow corner's wires as sign-off scales them
+read_spef -corner slow $build/${eco_out}_slow.spef
+report_slack_by_clock $reports/${eco_out}_slack_before.txt eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_out}_electrical_before.txt
 
 # Upsize the drivers of clock pins whose slew is high at the slow corner.
 # Sign-off holds clock pins to 150 ps at the typical corner, about 190 ps
@@ -84,20 +94,16 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: $upsized clock buffers upsized for pin slew"
 
-# Repair slew, capacitance and fanout, then setup and hold
+# Repair setup, then hold
 remove_fillers
 global_route -start_incremental
-# Two rounds, with a quarter of margin on capacitance: after one round at 15%
-# sign-off still found 20 drivers over 300 fF in the fifth run, since the
-# resizer times its new nets without parasitics (EST-0027).
-repair_design -slew_margin 20 -cap_margin 25
-repair_design -slew_margin 20 -cap_margin 25
-# Setup by sizing alone: a pin swap or a clone leaves nets whose extracted
+# Setup by sizing alone, with no pin swap in the last pass either: a pin
+# swap or a clone leaves nets whose extracted
 # wires no longer match their pins, and the resizer then judges them
 # without their wire delay. On the seventh run's database a swap on the
 # worst path's long net showed -0.080 ns as +0.066 ns, and the routed
 # result was -0.07 ns.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup" -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 
 # Lock the cells that repair left alone, then legalize and route what changed

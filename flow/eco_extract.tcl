@@ -15,4 +15,6 @@ set nominal $build/${eco_out}_nominal.spef
 write_spef $nominal
 exec python3 scripts/scale_spef.py $nominal 1.12 $build/${eco_out}_slow.spef
 exec python3 scripts/scale_spef.py $nominal 0.88 $build/${eco_out}_fast.spef
+# A tenth over the slow corner, to find drivers near their limits
+exec python3 scripts/scale_spef.py $nominal 1.232 $build/${eco_out}_slow_margin.spef
 puts "eco_extract: written $build/${eco_out}_slow.spef and $build/${eco_out}_fast.spef"

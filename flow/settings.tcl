@@ -75,5 +75,43 @@ proc load_design {checkpoint} {
   read_db $checkpoint
   set_thread_count $threads
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  calibrate_wire_rc
+}
+
+# Estimate wires as sign-off extracts them. Sign-off takes the kit's
+# nominal extraction times 1.12 at the slow corner and 0.88 at the fast one,
+# and the platform's wire values hold the nominal. The platform also gives
+# Metal5 half of Metal4's capacitance, though the technology LEF gives both
+# layers one thickness and width; on the seventh run's routed layout, long
+# nets (over 50 fF) extracted at the slow corner came to 1.18 to 1.22 times
+# their global-route estimate (median, 1.64 to 1.89 at the 90th percentile),
+# and to 0.93 to 0.96 (1.16 to 1.17) with Metal5 at Metal4's value and both
+# scaled by 1.12. Unscaled, the eighth run's routed slack at the slow corner
+# was 0.8 ns below the global-route estimate. This reads the platform's
+# values and sets them again for each corner.
+proc calibrate_wire_rc {} {
+  set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set text [read $file]
+  close $file
+  set layers [dict create]
+  foreach {-> layer r c} [regexp -all -inline {set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $text] {
+    dict set layers $layer [list $r $c]
+  }
+  set wires [dict create]
+  foreach {-> kind r c} [regexp -all -inline {set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+    dict set wires $kind [list $r $c]
+  }
+  if {[dict size $layers] != 4 || [dict size $wires] != 2} {
+    error "calibrate_wire_rc: the platform's wire values were not found"
+  }
+  dict set layers Metal5 [list [lindex [dict get $layers Metal5] 0] [lindex [dict get $layers Metal4] 1]]
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    dict for {layer rc} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance [lindex $rc 0] -capacitance [expr {[lindex $rc 1] * $factor}]
+    }
+    dict for {kind rc} $wires {
+      set_wire_rc -corner $corner -$kind -resistance [lindex $rc 0] -capacitance [expr {[lindex $rc 1] * $factor}]
+    }
+  }
 }
 

@@ -76,7 +76,10 @@ commit message and, where a review found it, in `doc/design_review.rst`:
 - 20-bit lane trims that wrap and clear only in reset, a 20-bit
   `LANE_OFFSET`, a lane stopped 16 cycles after an enable that brings no
   entry, and a tracking accumulator that keeps its remainder (review rows R1
-  to R4).
+  to R4);
+- one Gray time base register for each lane, kept apart in synthesis and
+  placed beside that lane's synchronizer (Gray bus report of the seventh
+  run: 1.698 to 1.765 ns of spread from one shared register).
 
 The bench, coverage and mutants pass after them (seventh run).
 
