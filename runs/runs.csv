@@ -27,3 +27,4 @@ signoff_fourth,make signoff (global route),-0.857,-21.02,-0.336,0,n/a,n/a,"commi
 signoff_fifth,make signoff (GDS),-0.121,-0.199,0.039,0,0,1171765,"commit 8d18bab, 115 min on 6 threads: 25 checks pass (drc, lvs, crossings, equiv, gatesim, rtl, mutants, clocks, power, ir 1.74%); setup -0.121 (4, FIFO head through a hold cell), electrical (LLR RAM address slew 2.2 ns, caps, test_clk port), outline goal (die grew to 2420.64 x 1512.00); lanes 0.98-1.06 ns, clk_core skew 0.825"
 signoff_sixth,make signoff (GDS),-0.083,-0.094,-0.689,0,0,n/a,"commit 7386aef/7a0182a, frozen outline: setup -0.083 (2); shift hold -0.689 (283) after the repair constraints left test_clk captures out; 9 nets of ECO-inserted buffers open (lvs, routing, parasitics); both changes undone"
 signoff_seventh,make signoff (GDS),-0.080,-0.112,0.031,0,0,1166801,"commit 53e6244 on 8 threads, frozen outline: 26 checks pass (drc, lvs, goals, crossings, equiv, gatesim, rtl, mutants, clocks, ir 2.23%); setup -0.080 (2, FIFO head into deskew), electrical 2 slew and 7 capacitance pins; own: clk_core skew 0.620, Gray time base spread 1.765 at slow, lanes 1.015-1.059"
+signoff_eighth,make signoff (GDS),-0.461,-10.88,0.035,0,0,1171400,"commit 339c510/cbc0567 on 8 threads, 128 min: 26 checks pass (drc, lvs, goals, crossings, equiv, gatesim, mutants, ir 2.54%); slew passes; setup -0.461 (46, csr snapshot toggle into count_copy, ECO misjudged its repair_design buffers); 1 driver at 600.1 fF; own checks all pass: clk_core skew 0.465, Gray time base 0.394-1.049 at slow"

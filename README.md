@@ -17,8 +17,13 @@ the east column and the notch in the northwest.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run seven times from a
-clean checkout. The seventh run (`runs/signoff_seventh.rst`, commit
+The block is **not signed off**. `make signoff` has run eight times from a
+clean checkout. The eighth run (`runs/signoff_eighth.rst`, commit
+`cbc0567`) passed every own check at both corners (`clk_core` skew 0.465 ns,
+Gray time base spread 0.394 to 1.049 ns at slow) and slew, and failed setup
+by 0.461 ns on 46 endpoints and one driver at 600.1 fF against 600 fF; its
+causes and the fixes are in that record. The table below still gives the
+seventh run's figures. The seventh run (`runs/signoff_seventh.rst`, commit
 `53e6244`) holds the frozen outline and passed 26 checks, DRC, LVS, the
 outline goal, crossings, equivalence, gate-level simulation, mutants, clock
 slew and IR drop among them, and hold in both modes at every corner. It
