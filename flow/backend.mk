@@ -101,10 +101,13 @@ backend-cases: $(BUILD)/6_final.gds
 # Sign-off from a clean build: every stage to GDS, sign-off in both modes
 # at both corners, each own check on its own so that one failure hides no
 # other, then the hand-off views
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# KEEP_BUILD=1 keeps the build folder, so that only the stages whose inputs
+# changed run again.
 SIGNOFF_FLAGS ?=
+KEEP_BUILD ?=
 signoff:
-	rm -rf $(BUILD)
+	$(if $(KEEP_BUILD),,rm -rf $(BUILD))
 	$(MAKE) --no-print-directory layout
 	@status=0; \
 	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -32,7 +32,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Keep a list of the cells before repair, so that only new and changed
 # cells move in legalization
 set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
 
 # Upsize the driver of each pin over its slew or capacitance limit on those
 # wires, where a stronger cell of the same function exists. This replaces
@@ -77,11 +81,12 @@ report_slack_by_clock $reports/${eco_out}_slack_before.txt eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_out}_electrical_before.txt
 
 # Upsize the drivers of clock pins whose slew is high at the slow corner.
-# Sign-off holds clock pins to 150 ps at the typical corner, about 190 ps
-# here.
+# Sign-off holds clock pins to 150 ps at the typical corner; in the ninth
+# run a pin at 200 ps here read 172 ps there, so 170 ps here keeps under it.
+set clock_slew_limit 0.17
 set upsized 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] < 0.19} continue
+  if {[get_property $pin slew_max] < $clock_slew_limit} continue
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
   if {$driver eq ""} continue
   set cell [get_cells -of_objects $driver]
@@ -93,6 +98,33 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 puts "eco: $upsized clock buffers upsized for pin slew"
+
+# A register that the tree builder hung on an upper tree net, whose driver
+# is already the largest buffer, takes a buffer of its own beside it. In the
+# ninth run such a flop, 190 um from its buf_16 and beside five leaf
+# buffers, had 172 ps of clock slew at the typical corner.
+set clock_nets_changed {}
+set clock_buffers 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] < $clock_slew_limit} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set name "clkbuf_eco_${eco_out}_$clock_buffers"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm X] connect $output
+  lappend clock_nets_changed $net $output
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers added beside registers for pin slew"
 
 # Repair setup, then hold
 remove_fillers
@@ -122,9 +154,15 @@ global_connect
 
 # Take the wires off every net of a new, resized or moved cell, so that the
 # router connects the new pins
+# The hold repair legalizes by itself, and in the ninth run it moved 181
+# cells that kept their master; their nets are taken too, as are the clock
+# nets that changed pins above.
 set touched [dict create]
+foreach net $clock_nets_changed { dict set touched [$net getName] $net }
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $locked [$inst getName]]} continue
+  set name [$inst getName]
+  set moved [expr {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]}]
+  if {!$moved && ([$inst getPlacementStatus] ne "PLACED" || [dict exists $locked $name])} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
