@@ -28,3 +28,5 @@ signoff_fifth,make signoff (GDS),-0.121,-0.199,0.039,0,0,1171765,"commit 8d18bab
 signoff_sixth,make signoff (GDS),-0.083,-0.094,-0.689,0,0,n/a,"commit 7386aef/7a0182a, frozen outline: setup -0.083 (2); shift hold -0.689 (283) after the repair constraints left test_clk captures out; 9 nets of ECO-inserted buffers open (lvs, routing, parasitics); both changes undone"
 signoff_seventh,make signoff (GDS),-0.080,-0.112,0.031,0,0,1166801,"commit 53e6244 on 8 threads, frozen outline: 26 checks pass (drc, lvs, goals, crossings, equiv, gatesim, rtl, mutants, clocks, ir 2.23%); setup -0.080 (2, FIFO head into deskew), electrical 2 slew and 7 capacitance pins; own: clk_core skew 0.620, Gray time base spread 1.765 at slow, lanes 1.015-1.059"
 signoff_eighth,make signoff (GDS),-0.461,-10.88,0.035,0,0,1171400,"commit 339c510/cbc0567 on 8 threads, 128 min: 26 checks pass (drc, lvs, goals, crossings, equiv, gatesim, mutants, ir 2.54%); slew passes; setup -0.461 (46, csr snapshot toggle into count_copy, ECO misjudged its repair_design buffers); 1 driver at 600.1 fF; own checks all pass: clk_core skew 0.465, Gray time base 0.394-1.049 at slow"
+signoff_ninth,make signoff (GDS),0.112,0,0.009,0,0,1165246,"commit ddb66f9 on 7 threads, 106 min, --record: 27 checks pass (slack, electrical, drc, lvs, goals, ir 2.99%); clocks fails on one flop clock pin at 172 ps (typical) on an upper tree net; calibrated wire estimates took the routed slack from -1.268 (eighth) to -0.072 before the ECO; own checks all pass"
+signoff_tenth,make signoff KEEP_BUILD=1 (GDS),0.112,0,0.002,0,0,1165369,"commit 055f4c0 on 7 threads, 52 min, on the ninth run's stages through detailed routing (inputs unchanged), ECO onward rebuilt, --record: SIGNOFF PASS, 28 checks; own checks, bad cases and views pass; ir 2.99%, hold +0.002; a make signoff of 055f4c0 from an empty build folder not run"

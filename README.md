@@ -11,58 +11,62 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of the seventh full sign-off run
-(`runs/signoff_seventh.rst`): the fold banks in the southwest, the LLR RAMs in
+The picture is the routed layout of the tenth sign-off run
+(`runs/signoff_tenth.rst`): the fold banks in the southwest, the LLR RAMs in
 the east column and the notch in the northwest.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run eight times from a
-clean checkout. The eighth run (`runs/signoff_eighth.rst`, commit
-`cbc0567`) passed every own check at both corners (`clk_core` skew 0.465 ns,
-Gray time base spread 0.394 to 1.049 ns at slow) and slew, and failed setup
-by 0.461 ns on 46 endpoints and one driver at 600.1 fF against 600 fF; its
-causes and the fixes are in that record. The table below still gives the
-seventh run's figures. The seventh run (`runs/signoff_seventh.rst`, commit
-`53e6244`) holds the frozen outline and passed 26 checks, DRC, LVS, the
-outline goal, crossings, equivalence, gate-level simulation, mutants, clock
-slew and IR drop among them, and hold in both modes at every corner. It
-failed setup by 0.080 ns on 2 endpoints and the electrical limits on 9 pins,
-with the record open, and the own checks found `clk_core`'s skew 0.020 ns
-over its bound and the Gray time base's spread over its bound at the slow
-corner. Every miss stands in `signoff/pending` with its figure.
+**SIGNOFF PASS** in the tenth sign-off run (`runs/signoff_tenth.rst`, commit
+`055f4c0`): all 28 checks of `signoff run signoff/carabid_pcr.toml` passed
+in modes `func` and `shift` at every corner, within the frozen outline, and
+every own check passed at both corners, each bad case failed its check, and
+the hand-off views passed their checks. Its figures are recorded in
+`runs/signoff.csv` (written by `signoff run --record`), and the pending list
+`signoff/pending` is empty.
+
+That run was `make signoff KEEP_BUILD=1` on a copy of the ninth run's build
+folder (commit `ddb66f9`, 7 threads): synthesis through detailed routing are
+the ninth run's, whose inputs `055f4c0` leaves unchanged, and the two ECO
+rounds, finishing, sign-off, own checks and views ran again. The ninth run
+itself, a `make signoff` from an empty build folder, failed only the clock
+slew of one register pin (172 ps against 150 ps), which the ECO now repairs.
+**A `make signoff` of `055f4c0` from an empty build folder has not been run
+yet**; until it has, the pass rests on that reuse.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | seventh run, bench `workload` |
-| Setup, func, slow corner | slack not negative | -0.080 ns (2 endpoints, FIFO head register into the deskew adder) | seventh run |
-| Hold, func and shift, slow and fast | slack not negative | +0.031 ns worst | seventh run |
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | tenth run, bench `workload` |
+| Setup, func, slow corner | slack not negative | +0.112 ns | tenth run |
+| Hold, func and shift, slow and fast | slack not negative | +0.002 ns worst (fast) | tenth run |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | `clk_core` 0.620 ns (miss), lanes 0.020 to 0.151 ns, `hclk` 0.114 ns | seventh run, own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.356 ns | seventh run, own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 1.015 to 1.059 ns | seventh run, own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | FIFO pointers 0.411 to 1.164 ns and at most 2.160 ns at slow; time base 1.698 to 1.765 ns at slow (miss); all pass at fast (0.597 and 0.857 ns) | seventh run, Gray bus report (`runs/gray_buses_seventh.rst`) |
+| Skew, every domain | 0.6 ns | `clk_core` 0.429 ns, lanes 0.018 to 0.139 ns, `hclk` 0.015 ns | tenth run, own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.369 ns | tenth run, own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.975 to 1.064 ns | tenth run, own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 1.057 ns and 2.144 ns at slow, 0.405 ns and 0.849 ns at fast | tenth run, Gray bus report |
 | Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | floorplan stage |
-| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | seventh run, sign-off `goals` |
-| Static IR drop | 3% per rail | 2.23% (26.8 mV) at 94.0 mW, fed every 100 um | seventh run |
-| DRC and LVS | no marker | pass | seventh run |
-| Cells | about 31,000 (62,000 ceiling) | 59,997 synthesized, 55,859 without buffers and ties | seventh run, sign-off `size` check |
-| Mutants | 26 of 30, 14 of 20 control | 90% and 80% | seventh run |
-| Coverage | 90% lines and branches | 97.7% and 94.9% | seventh run |
-| TopMetal2 | nothing of the block | 0 shapes | seventh run, own TopMetal2 check |
-| Scan shift | every chain | 8 chains pass | seventh run, own scan shift simulation |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | tenth run, sign-off `goals` |
+| Static IR drop | 3% per rail | 2.99% (35.8 mV) at 95.0 mW, fed every 100 um | tenth run |
+| DRC and LVS | no marker | pass | tenth run |
+| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties | tenth run, sign-off `size` check |
+| Mutants | 26 of 30, 14 of 20 control | 90% and 80% | tenth run |
+| Coverage | 90% lines and branches | 97.7% and 94.9% | tenth run |
+| TopMetal2 | nothing of the block | 0 shapes | tenth run, own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | tenth run, own scan shift simulation |
 
 Figures come from the runs named, each listed in `runs/runs.csv` with a
-record in `runs/`.
+record in `runs/`. Hold (+0.002 ns) and the IR drop (2.99% against 3%) pass
+with little margin.
 
 ### Release
 
-Release 1.0 is the commit that carries this README. The block is **not
-signed off**. Its release run is the seventh full run, from commit
-`53e6244`; the release commit differs from it only in the run records,
-documents and the pending list, none of which the flow reads. `make views`
-builds the hand-off views from the final database (`doc/integration.rst`,
-Hand-off views).
+Release 1.0 (commit `cd1faa4`) was not signed off; its release run was the
+seventh. The commit that carries this README is release 1.1, whose sign-off
+run is the tenth (commit `055f4c0`); it differs from that commit only in the
+run records, the record file and the documents, none of which the flow
+reads. `make views` builds the hand-off views from the final database
+(`doc/integration.rst`, Hand-off views). `signoff run --release` has not
+been run.
 
 ### RTL freeze and later changes
 
@@ -86,7 +90,7 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   placed beside that lane's synchronizer (Gray bus report of the seventh
   run: 1.698 to 1.765 ns of spread from one shared register).
 
-The bench, coverage and mutants pass after them (seventh run).
+The bench, coverage and mutants pass after them (tenth run).
 
 ### Closed
 
@@ -102,6 +106,15 @@ The bench, coverage and mutants pass after them (seventh run).
   the hand-off views (`make views`) and the project's own checks.
 - Lane clock trees: each lane's pins in one group and its flops in a cluster
   beside them (`runs/cts_lane_clusters.rst`).
+- Closure in both modes at every corner (tenth run): setup through
+  pre-route wire estimates set to sign-off's extraction per corner and an
+  ECO that only sizes cells, in two rounds; electrical limits through
+  strong capture flops, buffers under SRAM pins and ECO upsizing with a
+  tenth of margin; `clk_core` skew through buffers ahead of the clock gates;
+  the Gray time base through one register for each lane beside its
+  synchronizer; clock pin slew through an ECO buffer beside a register on
+  an upper tree net. The records of the eighth to tenth runs give each
+  cause and figure.
 - FIFO depth: the whole bench at depths 8 to 24. 16 is the smallest depth
   that keeps every event; depths 8 to 14 lose events when a lane leads the
   slowest running lane by more than `D - 7` slots (`runs/cell_counts.rst`),
@@ -109,23 +122,19 @@ The bench, coverage and mutants pass after them (seventh run).
 
 ### Open
 
-- Setup at the slow corner: -0.080 ns on 2 endpoints, from the FIFO head
-  register into the deskew stage's adder (seventh run). The earlier misses
-  on this path were -0.121 ns (fifth) and -0.083 ns (sixth).
-- Electrical limits: 7 LLR RAM capture registers drive 301 to 322 fF against
-  300 fF, and 2 fold bank data pins see up to 0.83 ns of slew behind their
-  hold delay cells (seventh run).
-- `clk_core` skew: 0.620 ns against 0.6 ns at the slow corner (seventh run;
-  0.825 ns in the fifth).
-- Gray time base spread at the slow corner: 1.698 to 1.765 ns against
-  1.5 ns on the four time base buses (seventh run; 1.348 ns in the fifth).
-  Its bits leave one register for all four lanes, and the flow does not yet
-  hold their wires together.
-- Record: no `runs/signoff.csv` yet; sign-off records its figures with
-  `--record` once a whole run passes, so no run can pass before that.
+- A `make signoff` of commit `055f4c0` from an empty build folder, to
+  confirm the tenth run's pass without the ninth run's stages; the next
+  step.
+- The clock-buffer insertions of the clock tree stage
+  (`flow/balance_gates.tcl`) and of the ECO (`flow/eco.tcl`) repeat seven
+  lines of the same shape; they were left as the runs used them.
+- The ECO's hold repair legalizes the layout by itself (it moved 181 cells
+  in the ninth run's first round). Since commit `055f4c0` the stage routes
+  their nets again; sign-off's routing and LVS checks confirm each run's
+  result.
 
-Surviving mutants, within the bars, are listed with their reasons in the
-sign-off record of the run named above.
+- Seven mutants survive within the bars (tenth run, listed in
+  `runs/signoff_tenth.rst`); none has a better test yet.
 
 ## Test command
 
@@ -180,6 +189,8 @@ views.
     make layout       # finishing and GDS
     make views        # hand-off views into build/flow/views
     make signoff      # everything from a clean build, sign-off, own checks, views
+                      # (KEEP_BUILD=1 keeps unchanged stages; SIGNOFF_FLAGS=--record
+                      # writes runs/signoff.csv)
     make cell-counts  # cells by unit at FIFO depths 8, 16 and 24
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the
