@@ -10,10 +10,10 @@ clock it, reset it, time its ports and test it. What the ports and
 registers do is in the interface document, and how the block is built is in
 the plan.
 
-The block is not signed off yet. Every figure below names the run that made
-it: the second full sign-off run (commit ``dfbd51f``) or the seventh, the
-release run (commit ``53e6244``), each recorded in the run records. The open items are listed at
-the end.
+The block is signed off (SIGNOFF PASS) in its tenth sign-off run, commit
+``055f4c0``, the release run of release 1.1. Every figure below names the
+run that made it, each recorded in the run records. The open items are
+listed at the end.
 
 Outline and placement
 ---------------------
@@ -78,7 +78,7 @@ Layers and keep-outs
      - none, as it belongs to the chip
 
 Signals stay within Metal1 to Metal5, as the specification requires. The
-second full sign-off run measured no signal wire on Metal1, TopMetal1 or
+tenth sign-off run measured no signal wire on Metal1, TopMetal1 or
 TopMetal2.
 
 Keep the chip's cells and its wires on Metal1 to TopMetal1 out of the L. You
@@ -108,9 +108,10 @@ sign-off configuration holds. If your straps have another pitch, give it as
 ``FEED_PITCH_UM`` to ``make power-sources`` and run the IR drop check
 again.
 
-With that feed, the static drop inside the block was 0.71% (8.5 mV) at
-91.1 mW, the power of the testbench's sustained workload (second full
-sign-off run). Drops at the two levels add, so the chip's grid from its
+With that feed, the static drop inside the block was 2.99% (35.8 mV) at
+95.0 mW, the power of the testbench's sustained workload (tenth sign-off
+run), against the specification's 3% per rail. It leaves the block almost
+no room: a denser feed lowers it. Drops at the two levels add, so the chip's grid from its
 bumps to the crossings must stay within what your total allows less the
 block's part. The block is signed off against the specification's 3% per
 rail. If your budget leaves the block less, that limit must be tightened to
@@ -130,53 +131,54 @@ Clocks
      - Mean at the registers, fast
    * - ``clk_core``
      - 133.33 MHz
-     - 2.065 ns
-     - 0.926 ns
-     - 1.839 ns
-     - 0.788 ns
+     - 2.369 ns
+     - 1.083 ns
+     - 2.036 ns
+     - 0.870 ns
    * - ``lane_clk0``
      - 133.33 MHz within 100 ppm
-     - 1.288 ns
-     - 0.575 ns
-     - 1.150 ns
-     - 0.487 ns
+     - 0.989 ns
+     - 0.422 ns
+     - 0.930 ns
+     - 0.390 ns
    * - ``lane_clk1``
      - 133.33 MHz within 100 ppm
-     - 1.254 ns
-     - 0.541 ns
-     - 1.117 ns
-     - 0.473 ns
+     - 1.064 ns
+     - 0.449 ns
+     - 0.998 ns
+     - 0.417 ns
    * - ``lane_clk2``
      - 133.33 MHz within 100 ppm
-     - 1.093 ns
-     - 0.469 ns
-     - 1.002 ns
-     - 0.424 ns
+     - 1.027 ns
+     - 0.439 ns
+     - 0.960 ns
+     - 0.403 ns
    * - ``lane_clk3``
      - 133.33 MHz within 100 ppm
-     - 1.198 ns
-     - 0.507 ns
-     - 1.103 ns
-     - 0.467 ns
+     - 0.975 ns
+     - 0.415 ns
+     - 0.916 ns
+     - 0.383 ns
    * - ``hclk``
      - 66.67 MHz
-     - 0.789 ns
-     - 0.343 ns
-     - 0.730 ns
-     - 0.305 ns
+     - 0.764 ns
+     - 0.316 ns
+     - 0.718 ns
+     - 0.296 ns
    * - ``test_clk``
      - 25 MHz, mode ``shift`` only
-     - measured in the release run
-     - measured in the release run
-     - 1.853 ns
-     - 0.777 ns
+     - not measured
+     - not measured
+     - 1.988 ns
+     - 0.843 ns
 
 Insertion is the latest arrival of the rising edge at any register or SRAM
 clock pin, from the project's clock tree check with the 5% derates. The mean
 is sign-off's mean arrival, from which the port budgets count. All figures
-are from the second full sign-off run. The specification sets 2.7 ns for
-``clk_core`` and 1.2 ns for the lane clocks at the slow corner, which lanes 0
-and 1 miss (see `Open items`_).
+are from the tenth sign-off run; the clock tree check times mode ``func``
+only, so ``test_clk``'s insertion is not measured. The specification sets
+2.7 ns for ``clk_core`` and 1.2 ns for the lane clocks at the slow corner,
+which every clock meets.
 
 The functional clocks are asynchronous to each other. Every crossing between
 them is inside the block, through its own synchronizers, so the chip needs
@@ -280,8 +282,8 @@ state, under the same input timing.
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. A lockup latch
 holds the last bit of a clock domain's segment where a chain enters
-another domain. The chains of the second full sign-off run, from the flow's
-scan report:
+another domain. The chains of the tenth sign-off run, from the flow's scan
+report:
 
 .. list-table::
    :header-rows: 1
@@ -289,33 +291,33 @@ scan report:
    * - Chain
      - Flops
      - Domains from ``scan_in``
-     - Lockup latch
+     - Lockup latches
    * - 0
-     - 964
-     - ``lane_clk0`` 745, ``lane_clk1`` 219
+     - 1,027
+     - ``lane_clk0`` 745, ``lane_clk1`` 282
      - 1
    * - 1
-     - 963
-     - ``lane_clk1`` 526, ``lane_clk2`` 437
+     - 1,027
+     - ``lane_clk1`` 463, ``lane_clk2`` 564
      - 1
    * - 2
-     - 963
-     - ``lane_clk2`` 308, ``lane_clk3`` 655
-     - 1
-   * - 3
-     - 963
-     - ``lane_clk3`` 90, ``clk_core`` 873
-     - 1
-   * - 4 to 6
-     - 963 each
+     - 1,028
+     - ``lane_clk2`` 181, ``lane_clk3`` 745, ``clk_core`` 102
+     - 2
+   * - 3 and 5
+     - 1,027 each
+     - ``clk_core``
+     - none
+   * - 4 and 6
+     - 1,028 each
      - ``clk_core``
      - none
    * - 7
-     - 963
-     - ``clk_core`` 871, ``hclk`` 92
+     - 1,027
+     - ``clk_core`` 935, ``hclk`` 92
      - 1
 
-That is 7,705 flops, so one load of the chains takes 964 ``test_clk``
+That is 8,219 flops, so one load of the chains takes 1,028 ``test_clk``
 cycles. The project's scan shift simulation passed through all eight chains
 on that run's netlist.
 
@@ -396,30 +398,13 @@ input.
 Open items
 ----------
 
-The block is not signed off. The seventh full sign-off run (commit
-``53e6244``), the release run, holds the frozen outline and passed DRC,
-LVS, crossings, equivalence, gate-level simulation, IR drop (2.23% with the
-feed above), clock slew, and hold, recovery and output hold in both modes,
-and the own checks of the lane trees, TopMetal2 and the scan chains. These
-items stay open, each with its figure from that run:
-
-- Setup in mode ``func`` at the slow corner, -0.080 ns on 2 endpoints, from
-  the FIFO head register into the deskew stage's adder.
-- Electrical limits: 7 LLR RAM capture registers drive up to 322 fF against
-  300 fF, and 2 fold bank data pins see up to 0.83 ns of slew.
-- Skew of ``clk_core``, 0.620 ns at the slow corner against 0.6 ns.
-- Spread of the Gray time base into the four lanes at the slow corner,
-  1.698 to 1.765 ns against 1.5 ns. The FIFO pointers pass, and every bus
-  passes at the fast corner.
-- Sign-off's record of the figures, which is written once a whole run
-  passes.
-
-The figures in `Clocks`_, `Supply`_ and `Test mode`_ come from the second
-full run, on the frozen outline and before the lane clusters. In the
-seventh run the lane insertion is 1.015 to 1.059 ns and ``clk_core``'s
-2.356 ns at the slow corner, and the mean arrivals at the registers are
-2.022 ns (``clk_core``), 0.956 to 0.993 ns (lanes), 0.762 ns (``hclk``) and
-1.975 ns (``test_clk``) at the slow corner.
+The tenth sign-off run (commit ``055f4c0``) passed every check of sign-off
+and every own check of the project. It reused the ninth run's stages from
+synthesis through detailed routing (commit ``ddb66f9``, whose inputs to
+those stages are the same) and built the ECO and everything after it
+again. A run of that commit from an empty build folder has not been made
+yet, and stays open until it has passed. Hold (+0.002 ns at the fast
+corner) and the static IR drop (2.99% against 3%) pass with little margin.
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No
