@@ -30,3 +30,4 @@ signoff_seventh,make signoff (GDS),-0.080,-0.112,0.031,0,0,1166801,"commit 53e62
 signoff_eighth,make signoff (GDS),-0.461,-10.88,0.035,0,0,1171400,"commit 339c510/cbc0567 on 8 threads, 128 min: 26 checks pass (drc, lvs, goals, crossings, equiv, gatesim, mutants, ir 2.54%); slew passes; setup -0.461 (46, csr snapshot toggle into count_copy, ECO misjudged its repair_design buffers); 1 driver at 600.1 fF; own checks all pass: clk_core skew 0.465, Gray time base 0.394-1.049 at slow"
 signoff_ninth,make signoff (GDS),0.112,0,0.009,0,0,1165246,"commit ddb66f9 on 7 threads, 106 min, --record: 27 checks pass (slack, electrical, drc, lvs, goals, ir 2.99%); clocks fails on one flop clock pin at 172 ps (typical) on an upper tree net; calibrated wire estimates took the routed slack from -1.268 (eighth) to -0.072 before the ECO; own checks all pass"
 signoff_tenth,make signoff KEEP_BUILD=1 (GDS),0.112,0,0.002,0,0,1165369,"commit 055f4c0 on 7 threads, 52 min, on the ninth run's stages through detailed routing (inputs unchanged), ECO onward rebuilt, --record: SIGNOFF PASS, 28 checks; own checks, bad cases and views pass; ir 2.99%, hold +0.002; a make signoff of 055f4c0 from an empty build folder not run"
+signoff_eleventh,make signoff (not finished),n/a,n/a,n/a,n/a,n/a,n/a,"commit a92ef17 on 7 threads from an empty build folder: still in detailed routing when the session ended, no verdict; 4_place, 4_scan and 5_cts the same as the ninth run's by scripts/same_layout.py"

@@ -122,3 +122,16 @@ test-mode logic, which the bench does not drive (sign-off notes that no run
 toggles ``test_clk``); 21 and 101 turn a compare with zero into a compare
 with one, which differs only when the two times are equal; 95, 103 and 107
 change the FIFO's reset handshake and the AHB bridge's state conditions.
+
+Confirmation run
+----------------
+
+An eleventh run, ``make signoff THREADS=7 CPUS=0-6`` from a clean clone of
+commit ``a92ef17`` (``055f4c0`` plus records and the record file) with an
+empty build folder, was started and had not finished detailed routing when
+the session ended, so it gave no verdict. ``scripts/same_layout.py`` found
+its placement, scan and clock-tree databases (``4_place.odb``,
+``4_scan.odb``, ``5_cts.odb``) the same as the ninth run's, which the tenth
+run reused: same cells, places, orientations and connections. Its
+synthesized netlist has the same cells but differs in the text of some
+``assign`` aliases. Routing and everything after it were not compared.

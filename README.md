@@ -124,7 +124,9 @@ The bench, coverage and mutants pass after them (tenth run).
 
 - A `make signoff` of commit `055f4c0` from an empty build folder, to
   confirm the tenth run's pass without the ninth run's stages; the next
-  step.
+  step. One was started and did not finish in the session; its placement,
+  scan and clock-tree databases were the same as the ninth run's
+  (`scripts/same_layout.py`, `runs/signoff_tenth.rst`).
 - The clock-buffer insertions of the clock tree stage
   (`flow/balance_gates.tcl`) and of the ECO (`flow/eco.tcl`) repeat seven
   lines of the same shape; they were left as the runs used them.
