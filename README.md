@@ -63,8 +63,8 @@ with little margin.
 Release 1.0 (commit `cd1faa4`) was not signed off; its release run was the
 seventh. The commit that carries this README is release 1.1, whose sign-off
 run is the tenth (commit `055f4c0`); it differs from that commit only in the
-run records, the record file and the documents, none of which the flow
-reads. `make views` builds the hand-off views from the final database
+run records, the record file, the documents and a database comparison
+script (`scripts/same_layout.py`), none of which the flow reads. `make views` builds the hand-off views from the final database
 (`doc/integration.rst`, Hand-off views). `signoff run --release` has not
 been run.
 
