@@ -86,7 +86,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drift,track_low_signal",
-      "+test=slip,slip_fast",
+      "+test=slip,slip_fast,window_end",
       "+test=backpressure",
       "+test=resets,hreset_edge",
       "+test=reset_min",

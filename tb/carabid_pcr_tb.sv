@@ -2946,6 +2946,85 @@ module carabid_pcr_tb;
     for (int i = 0; i < 4; i++) reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 0, "depth_stop_burst: LANE_LATE");
   endtask
 
+  // Address of a fold bin
+  function automatic logic [11:0] fold_bin(input int bank, input int bin);
+    return (bank == 0 ? FOLD_BANK0 : FOLD_BANK1) + 12'(4 * bin);
+  endfunction
+
+  // Events at the last unit of window 1 and at the start of window 2, while
+  // one lane's offset puts it far behind and holds every close
+  task automatic test_window_end();
+    localparam int LAG_SLOTS = 600;
+    int lagging [2];
+    watchdog_ns = 100000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.9, 2.4, 3.7, 5.9);
+    standard_start(0, 0, 32, 0);
+    gen_lanes = 4'h0;
+    lagging = '{0, 3};
+    foreach (lagging[p]) begin
+      longint values [4];
+      longint end_raw;
+      int behind;
+      int expected [2];
+      string label;
+      behind = lagging[p];
+      label = $sformatf("window_end, lane %0d behind", behind);
+
+      // Clear the fold banks with the receiver off
+      reg_write(REG_RX_CTRL, 32'h0000_00F0);
+      fold_clear(32'h0000_00F0);
+
+      // Put one lane far behind, then start an epoch
+      for (int i = 0; i < 4; i++) values[i] = offset_value[i];
+      values[behind] = offset_value[behind] - 256 * LAG_SLOTS;
+      write_offsets(4'(1 << behind), values);
+      enable_rx(0);
+      end_raw = r0 + 2 * SYMBOL_RAW;
+
+      // Send one event at R[2] - 1 and one at R[2] on each other lane
+      expected = '{0, 0};
+      for (int i = 0; i < 4; i++) begin
+        if (i == behind) continue;
+        emit_raw(i, end_raw - 1);
+        emit_raw(i, end_raw);
+        expected[i / 2]++;
+      end
+      $display("%s: events at R[2] - 1 and R[2] = 0x%05h, windows 0 and 1 held open", label, end_raw & 20'hFFFFF);
+
+      // Wait until every other lane has sampled both
+      for (int i = 0; i < 4; i++) begin
+        if (i == behind) continue;
+        while (lane_raw_now(i) < end_raw + 256 * 24) @(posedge clk_core);
+      end
+
+      // Check placement with the closes held
+      reg_expect(REG_SYMBOL_COUNT, 32'hFFFF_FFFF, 0, {label, ": SYMBOL_COUNT while the lane is behind"});
+      for (int b = 0; b < 2; b++) begin
+        reg_expect(fold_bin(b, 255), 32'hFFFF_FFFF, 32'(expected[b]),
+                   $sformatf("%s: bank %0d phase 255 with window 1 open", label, b));
+        reg_expect(fold_bin(b, 0), 32'hFFFF_FFFF, 0, $sformatf("%s: bank %0d phase 0 before window 2 opens", label, b));
+      end
+
+      // Bring the lane back and let the windows close
+      values[behind] = offset_value[behind] + 256 * LAG_SLOTS;
+      write_offsets(4'(1 << behind), values);
+      wait_word(3, label);
+
+      // Check that window 2 took the held events
+      for (int b = 0; b < 2; b++) begin
+        reg_expect(fold_bin(b, 255), 32'hFFFF_FFFF, 32'(expected[b]),
+                   $sformatf("%s: bank %0d phase 255 after the closes", label, b));
+        reg_expect(fold_bin(b, 0), 32'hFFFF_FFFF, 32'(expected[b]),
+                   $sformatf("%s: bank %0d phase 0 after the closes", label, b));
+      end
+      for (int i = 0; i < 4; i++) reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 0, {label, ": LANE_LATE"});
+      check_words(label, 0, 0);
+      check(model.slot_counts[20 * 1 + 19] == 3 && model.slot_counts[20 * 2] == 3,
+            $sformatf("%s: the model places %0d events in window 1 slot 19 and %0d in window 2 slot 0, expected 3 each",
+                      label, model.slot_counts[20 * 1 + 19], model.slot_counts[20 * 2]));
+    end
+  endtask
+
   // Bench settings that every scenario starts from
   function automatic void bench_defaults();
     gen_on = 0;
@@ -3023,7 +3102,7 @@ module carabid_pcr_tb;
   // process's tasks into one function, and one process for all of them
   // takes many minutes to compile.
   int active = -1;
-  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst"};
+  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end"};
 
   initial begin
     wait (active == 0);
@@ -3124,6 +3203,12 @@ module carabid_pcr_tb;
   initial begin
     wait (active == 16);
     test_depth_stop_burst();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 17);
+    test_window_end();
     active = -1;
   end
 
