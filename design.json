@@ -88,7 +88,7 @@
       "+test=drift,track_low_signal",
       "+test=slip,slip_fast,window_end",
       "+test=backpressure",
-      "+test=resets,hreset_edge",
+      "+test=resets,hreset_edge,test_mode",
       "+test=reset_min",
       "+test=lane_stop,enable_dead",
       "+test=fold",

@@ -35,6 +35,10 @@ module carabid_pcr_tb;
 
   assign hready = hreadyout;
 
+  // The bus master runs on the clock that the slave's root takes
+  logic bus_clk;
+  assign bus_clk = test_mode ? test_clk : hclk;
+
   // Take the FIFO depth of a depth sweep when its build defines one
 `ifdef BENCH_FIFO_DEPTH
   carabid_pcr #(
@@ -83,7 +87,7 @@ module carabid_pcr_tb;
   );
 
   pcr_ahb_master ahb (
-    .hclk      (hclk),
+    .hclk      (bus_clk),
     .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -181,6 +185,24 @@ module carabid_pcr_tb;
     forever begin
       #7.5;
       hclk = ~hclk;
+    end
+  end
+
+  // Test clock, 25 MHz, parked low when off
+  localparam real TEST_PERIOD_NS = 40.0;
+  bit test_clock_on;
+  longint test_cycles;
+
+  initial begin
+    test_clock_on = 0;
+    test_cycles = 0;
+    forever begin
+      wait (test_clock_on);
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk = 1'b1;
+      test_cycles++;
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk = 1'b0;
     end
   end
 
@@ -3025,6 +3047,90 @@ module carabid_pcr_tb;
     end
   endtask
 
+  // Read every lane's LANE_DRIFT twice and check that its entries were read in
+  // between. With test_clk at every root, each entry is read the same number of
+  // cycles after its edge, so the drift must not change.
+  task automatic drift_follows(input string label);
+    logic [31:0] first [4];
+    logic [31:0] second [4];
+    longint first_cycle [4];
+    for (int i = 0; i < 4; i++) begin
+      reg_read(lane_reg(REG_LANE_DRIFT, i), first[i]);
+      first_cycle[i] = test_cycles;
+    end
+    for (int i = 0; i < 4; i++) begin
+      longint cycles;
+      longint advance;
+      reg_read(lane_reg(REG_LANE_DRIFT, i), second[i]);
+      cycles = test_cycles - first_cycle[i];
+      advance = longint'(12'(second[i][27:16] - first[i][27:16]));
+      $display("%s: lane %0d time 0x%03h then 0x%03h in %0d cycles, drift %0d then %0d", label, i, first[i][27:16],
+               second[i][27:16], cycles, $signed(first[i][11:0]), $signed(second[i][11:0]));
+      check(advance >= cycles - 8 && advance <= cycles + 4,
+            $sformatf("%s: lane %0d time moved %0d in %0d cycles of test_clk", label, i, advance, cycles));
+      check(second[i][11:0] == first[i][11:0],
+            $sformatf("%s: lane %0d drift %0d then %0d with every root on test_clk", label, i, $signed(first[i][11:0]),
+                      $signed(second[i][11:0])));
+    end
+  endtask
+
+  // Test mode with every functional clock ignored: registers, lane loads and lane resets on test_clk
+  task automatic test_test_mode();
+    logic [31:0] held [4];
+    logic [31:0] data;
+    watchdog_ns = 60000;
+    clocks_on = 1;
+
+    // Enter test mode with both resets held and the lane clocks parked.
+    // scan_en stays 0, so that a netlist with stitched chains captures
+    // instead of shifting.
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int i = 0; i < 4; i++) lanes.running[i] = 0;
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    test_clock_on = 1;
+    repeat (4) @(posedge test_clk);
+
+    // Release both resets within the tester's input window
+    #1;
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (12) @(posedge test_clk);
+
+    // Check registers and lane loads on test_clk
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "test_mode: ID");
+    check(ahb.last_waits >= 6 && ahb.last_waits <= 12,
+          $sformatf("test_mode: ID read took %0d wait states", ahb.last_waits));
+    reg_expect(REG_STATUS, 32'h0000_07FF, 32'h0000_00F0, "test_mode: STATUS after rst_n");
+    drift_follows("test_mode");
+
+    // Reset every lane and check that none is read meanwhile
+    reg_write(REG_RX_CTRL, 32'h0000_0F00);
+    for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_DRIFT, i), held[i]);
+    repeat (8) @(posedge test_clk);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(lane_reg(REG_LANE_DRIFT, i), data);
+      check(data == held[i], $sformatf("test_mode: lane %0d LANE_DRIFT went from 0x%08h to 0x%08h during its reset", i,
+                                       held[i], data));
+    end
+
+    // Check that every lane delivers again after its reset
+    reg_write(REG_RX_CTRL, 32'h0000_0000);
+    repeat (16) @(posedge test_clk);
+    reg_expect(REG_STATUS, 32'h0000_07FF, 32'h0000_00F0, "test_mode: STATUS after the lane resets");
+    drift_follows("test_mode after the lane resets");
+
+    // Leave test mode with both resets held
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    @(negedge test_clk);
+    test_clock_on = 0;
+    test_mode = 1'b0;
+    $display("test_mode: %0d cycles of test_clk", test_cycles);
+  endtask
+
   // Bench settings that every scenario starts from
   function automatic void bench_defaults();
     gen_on = 0;
@@ -3102,7 +3208,7 @@ module carabid_pcr_tb;
   // process's tasks into one function, and one process for all of them
   // takes many minutes to compile.
   int active = -1;
-  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end"};
+  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end", "test_mode"};
 
   initial begin
     wait (active == 0);
@@ -3209,6 +3315,12 @@ module carabid_pcr_tb;
   initial begin
     wait (active == 17);
     test_window_end();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 18);
+    test_test_mode();
     active = -1;
   end
 
