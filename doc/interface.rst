@@ -621,6 +621,13 @@ ignored during the lane's reset, and AHB accesses are ignored during
 cleared by any reset; the fold banks must be cleared by ``FOLD_CTRL.clear``
 after power-up.
 
+In test mode (``test_mode`` at 1), ``RX_CTRL.lane_reset[i]`` resets only the
+read side of lane ``i``'s FIFO and its trim and tracking accumulator. The
+lane's receiver and the FIFO's write side are then reset by ``rst_n`` alone,
+because the ``lane_reset`` flops lie on the scan chains and must not reset
+the lanes while they shift. The receiver keeps its lane time and counts, so
+``STATUS.lane_ready`` stays 1.
+
 The first access after any reset ends is served normally. The AHB side sees
 the end of ``rst_n`` through its own synchronizer: an address phase at the
 first or second rising edge of ``hclk`` after ``rst_n`` rises still gets ERROR,
