@@ -3116,6 +3116,12 @@ module carabid_pcr_tb;
                                        held[i], data));
     end
 
+    // Check that the receivers stay loaded while every lane_reset is set
+    reg_read(REG_STATUS, data);
+    $display("test_mode: STATUS 0x%08h with every lane_reset set", data);
+    check(data[7:4] === 4'hF,
+          $sformatf("test_mode: STATUS.lane_ready read 0x%h with every lane_reset set, expected 0xf", data[7:4]));
+
     // Check that every lane delivers again after its reset
     reg_write(REG_RX_CTRL, 32'h0000_0000);
     repeat (16) @(posedge test_clk);
