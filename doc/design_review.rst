@@ -9,7 +9,7 @@ cycles and the early opening of window ``m+2``) were reviewed the same way
 from the requirements and the plan alone. Each row gives the failing case,
 its severity, what the specification now does about it, and the testbench
 scenario (``+test=NAME``) or flow run that covers it. Where the bench's limit
-of 12 runs puts two scenarios in one run (``+test=a,b``), the row names the
+of 12 runs puts several scenarios in one run (``+test=a,b``), the row names the
 run as well. Rows 1 to 12 are the first
 review, rows S1 to S5 the second and rows R1 to R6 the third.
 
