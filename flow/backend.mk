@@ -24,7 +24,7 @@ $(BUILD)/4_scan.odb: $(BUILD)/4_place.odb flow/scan_stitch.tcl
 	$(BACKEND_OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/4_scan.log | grep -E "^scan:|RSZ-00|DPL-0|ERROR"
 	@test -f $@
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/cts.tcl flow/balance_gates.tcl scripts/report_slack.tcl constraints/func.sdc flow/repair.sdc
+$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/cts.tcl flow/balance_gates.tcl flow/clock_buffer.tcl scripts/report_slack.tcl constraints/func.sdc flow/repair.sdc
 	$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log | grep -E "^cts:|^balance_gates:|CTS-0098|CTS-0102|RSZ-00|ERROR"
 	@test -f $@
 
@@ -55,7 +55,8 @@ define eco_round
 	ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2).log | grep -E "^eco:|RSZ-00|ERROR"
 	@test -f $(BUILD)/$(2).odb
 endef
-$(BUILD)/6_eco1.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl scripts/scale_spef.py flow/repair.sdc
+$(BUILD)/6_eco1.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/clock_buffer.tcl scripts/report_slack.tcl \
+  scripts/path_classes.tcl scripts/scale_spef.py flow/repair.sdc
 	$(call eco_round,6_route,6_eco1)
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco1.odb
 	$(call eco_round,6_eco1,6_eco)

@@ -70,19 +70,10 @@ proc balance_gated_branches {clock max_buffers} {
     while {$count < $max_buffers} {
       set mean [mean_arrival $sinks]
       # Add a buffer, and keep it if the branch comes nearer the free mean
-      set name "clkbuf_gate_balance_${added}"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_out]
-      $output setSigType CLOCK
+      set buffer [insert_clock_buffer $master "clkbuf_gate_balance_${added}" $gate]
       set input_iterm [$gate findITerm CLK]
-      set input_net [$input_iterm getNet]
-      lassign [$gate getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $input_net
-      $input_iterm disconnect
-      $input_iterm connect $output
-      [$buffer findITerm X] connect $output
+      set input_net [[$buffer findITerm A] getNet]
+      set output [$input_iterm getNet]
       estimate_parasitics -placement
       set after [mean_arrival $sinks]
       if {abs($after - $free_mean) >= abs($mean - $free_mean)} {

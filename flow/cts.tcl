@@ -95,6 +95,7 @@ read_sdc flow/repair.sdc
 estimate_parasitics -placement
 
 # Delay each clock gate's branch to the free tree's mean arrival
+source flow/clock_buffer.tcl
 source flow/balance_gates.tcl
 puts "cts: [balance_gated_branches clk_core 4] buffers added ahead of clock gates"
 detailed_placement

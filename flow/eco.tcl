@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source scripts/report_slack.tcl
 source scripts/path_classes.tcl
+source flow/clock_buffer.tcl
 # One round: the routed database in, the repaired one out. make runs two
 # rounds, the second on the first's routed wires, since the resizer judges
 # its new and moved nets without parasitics (EST-0027) and their routes
@@ -108,20 +109,8 @@ set clock_buffers 0
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] < $clock_slew_limit} continue
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  set name "clkbuf_eco_${eco_out}_$clock_buffers"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm X] connect $output
-  lappend clock_nets_changed $net $output
+  set buffer [insert_clock_buffer [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_eco_${eco_out}_$clock_buffers" $inst]
+  lappend clock_nets_changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
   incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers added beside registers for pin slew"
