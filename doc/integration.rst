@@ -11,9 +11,11 @@ registers do is in the interface document, and how the block is built is in
 the plan.
 
 The block is signed off (SIGNOFF PASS) in its tenth sign-off run, commit
-``055f4c0``, the release run of release 1.1. Every figure below names the
-run that made it, each recorded in the run records. The open items are
-listed at the end.
+``055f4c0``, the release run of release 1.1, and again in the twelfth and
+thirteenth runs, each built from an empty build folder. Those runs repeat
+the tenth run's layout exactly, so its figures below hold for them too.
+Every figure names the run that made it, each recorded in the run records.
+The open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -399,12 +401,11 @@ Open items
 ----------
 
 The tenth sign-off run (commit ``055f4c0``) passed every check of sign-off
-and every own check of the project. It reused the ninth run's stages from
-synthesis through detailed routing (commit ``ddb66f9``, whose inputs to
-those stages are the same) and built the ECO and everything after it
-again. A run of that commit from an empty build folder has not been made
-yet, and stays open until it has passed. Hold (+0.002 ns at the fast
-corner) and the static IR drop (2.99% against 3%) pass with little margin.
+and every own check of the project on a build folder that reused the ninth
+run's stages through detailed routing. The twelfth and thirteenth runs
+passed the same from an empty build folder, with the same layout. Hold
+(+0.002 ns at the fast corner) and the static IR drop (2.99% against 3%)
+pass with little margin.
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No

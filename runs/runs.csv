@@ -31,3 +31,5 @@ signoff_eighth,make signoff (GDS),-0.461,-10.88,0.035,0,0,1171400,"commit 339c51
 signoff_ninth,make signoff (GDS),0.112,0,0.009,0,0,1165246,"commit ddb66f9 on 7 threads, 106 min, --record: 27 checks pass (slack, electrical, drc, lvs, goals, ir 2.99%); clocks fails on one flop clock pin at 172 ps (typical) on an upper tree net; calibrated wire estimates took the routed slack from -1.268 (eighth) to -0.072 before the ECO; own checks all pass"
 signoff_tenth,make signoff KEEP_BUILD=1 (GDS),0.112,0,0.002,0,0,1165369,"commit 055f4c0 on 7 threads, 52 min, on the ninth run's stages through detailed routing (inputs unchanged), ECO onward rebuilt, --record: SIGNOFF PASS, 28 checks; own checks, bad cases and views pass; ir 2.99%, hold +0.002; a make signoff of 055f4c0 from an empty build folder not run"
 signoff_eleventh,make signoff (not finished),n/a,n/a,n/a,n/a,n/a,n/a,"commit a92ef17 on 7 threads from an empty build folder: still in detailed routing when the session ended, no verdict; 4_place, 4_scan and 5_cts the same as the ninth run's by scripts/same_layout.py"
+signoff_twelfth,make signoff (GDS),0.112,0,0.002,0,0,1165369,"commit e2a06d0 on 7 threads from an empty build folder, 113 min: SIGNOFF PASS, 29 checks with the record compared; own checks, bad cases and views pass; databases the same as the ninth and tenth runs' (scripts/same_layout.py); ir 2.99%, hold +0.002"
+signoff_thirteenth,make signoff (GDS),0.112,0,0.002,0,0,1165369,"commit a589329 on 7 threads from an empty build folder, about 2 h beside the twelfth run: SIGNOFF PASS, 29 checks with the record compared; bench scenarios window_end and test_mode added: mutants 100% and 85% (101, 103, 107 survive), coverage 98.4% lines and 96.7% branches; own checks and views pass"
