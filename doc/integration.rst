@@ -11,8 +11,9 @@ registers do is in the interface document, and how the block is built is in
 the plan.
 
 The block is signed off (SIGNOFF PASS) in its tenth sign-off run, commit
-``055f4c0``, the release run of release 1.1, and again in the twelfth and
-thirteenth runs, each built from an empty build folder. Those runs repeat
+``055f4c0``, the release run of release 1.1, and again in the twelfth to
+fourteenth runs, each built from an empty build folder. The fourteenth is
+the sign-off run of release 1.2. Those runs repeat
 the tenth run's layout exactly, so its figures below hold for them too.
 Every figure names the run that made it, each recorded in the run records.
 The open items are listed at the end.
@@ -402,7 +403,7 @@ Open items
 
 The tenth sign-off run (commit ``055f4c0``) passed every check of sign-off
 and every own check of the project on a build folder that reused the ninth
-run's stages through detailed routing. The twelfth and thirteenth runs
+run's stages through detailed routing. The twelfth to fourteenth runs
 passed the same from an empty build folder, with the same layout. Hold
 (+0.002 ns at the fast corner) and the static IR drop (2.99% against 3%)
 pass with little margin.

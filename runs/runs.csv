@@ -33,3 +33,4 @@ signoff_tenth,make signoff KEEP_BUILD=1 (GDS),0.112,0,0.002,0,0,1165369,"commit 
 signoff_eleventh,make signoff (not finished),n/a,n/a,n/a,n/a,n/a,n/a,"commit a92ef17 on 7 threads from an empty build folder: still in detailed routing when the session ended, no verdict; 4_place, 4_scan and 5_cts the same as the ninth run's by scripts/same_layout.py"
 signoff_twelfth,make signoff (GDS),0.112,0,0.002,0,0,1165369,"commit e2a06d0 on 7 threads from an empty build folder, 113 min: SIGNOFF PASS, 29 checks with the record compared; own checks, bad cases and views pass; databases the same as the ninth and tenth runs' (scripts/same_layout.py); ir 2.99%, hold +0.002"
 signoff_thirteenth,make signoff (GDS),0.112,0,0.002,0,0,1165369,"commit a589329 on 7 threads from an empty build folder, about 2 h beside the twelfth run: SIGNOFF PASS, 29 checks with the record compared; bench scenarios window_end and test_mode added: mutants 100% and 85% (101, 103, 107 survive), coverage 98.4% lines and 96.7% branches; own checks and views pass"
+signoff_fourteenth,make signoff (GDS),0.112,0,0.002,0,0,1165369,"commit a9e7054 on 7 threads from an empty build folder, 115 min: SIGNOFF PASS, 29 checks with the record compared; clock buffer insertion in one procedure; 5_cts, 6_route, 6_eco1 and 6_final the same as the twelfth run's; own checks and views pass"

@@ -12,14 +12,14 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 ![Routed layout](runs/routed.png)
 
 The picture is the routed layout of the tenth sign-off run
-(`runs/signoff_tenth.rst`), which the twelfth and thirteenth runs repeat
+(`runs/signoff_tenth.rst`), which the twelfth to fourteenth runs repeat
 exactly: the fold banks in the southwest, the LLR RAMs in the east column
 and the notch in the northwest.
 
 ## Status
 
-**SIGNOFF PASS** in the thirteenth sign-off run
-(`runs/signoff_thirteenth.rst`, commit `a589329`): `make signoff` from an
+**SIGNOFF PASS** in the fourteenth sign-off run
+(`runs/signoff_fourteenth.rst`, commit `a9e7054`): `make signoff` from an
 empty build folder, with all 29 checks of `signoff run
 signoff/carabid_pcr.toml` passed in modes `func` and `shift` at every
 corner, within the frozen outline, the record check among them (against
@@ -27,33 +27,32 @@ corner, within the frozen outline, the record check among them (against
 failed its check, and the hand-off views passed their checks. The pending
 list `signoff/pending` is empty.
 
-The twelfth run (`runs/signoff_twelfth.rst`) did the same for commit
-`e2a06d0` (release 1.1) and confirmed the tenth run's pass without reusing
-the ninth run's stages: `scripts/same_layout.py` found its clock-tree,
-routed, ECO and final databases the same as those runs'. The thirteenth
-run's commit adds only bench scenarios, the test clock's period in
-`design.json` and a rule in the specification, so its layout and figures
-are the twelfth run's.
+The twelfth (`e2a06d0`, release 1.1) and thirteenth (`a589329`) runs passed
+the same way from empty build folders. `scripts/same_layout.py` found the
+clock-tree, routed, ECO and final databases of the twelfth and fourteenth
+runs the same as each other and as the ninth and tenth runs', so every
+timing, clock, power and layout figure below holds for all of them. The thirteenth run added bench
+scenarios, and the fourteenth a flow procedure that changes no layout.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | thirteenth run, bench `workload` |
-| Setup, func, slow corner | slack not negative | +0.112 ns | thirteenth run |
-| Hold, func and shift, slow and fast | slack not negative | +0.002 ns worst (fast) | thirteenth run |
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | fourteenth run, bench `workload` |
+| Setup, func, slow corner | slack not negative | +0.112 ns | fourteenth run |
+| Hold, func and shift, slow and fast | slack not negative | +0.002 ns worst (fast) | fourteenth run |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | `clk_core` 0.429 ns, lanes 0.018 to 0.139 ns, `hclk` 0.015 ns | thirteenth run, own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.369 ns | thirteenth run, own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 0.975 to 1.064 ns | thirteenth run, own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 1.057 ns and 2.144 ns at slow, 0.405 ns and 0.849 ns at fast | thirteenth run, Gray bus report |
+| Skew, every domain | 0.6 ns | `clk_core` 0.429 ns, lanes 0.018 to 0.139 ns, `hclk` 0.015 ns | fourteenth run, own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.369 ns | fourteenth run, own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.975 to 1.064 ns | fourteenth run, own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 1.057 ns and 2.144 ns at slow, 0.405 ns and 0.849 ns at fast | fourteenth run, Gray bus report |
 | Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | floorplan stage |
-| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | thirteenth run, sign-off `goals` |
-| Static IR drop | 3% per rail | 2.99% (35.8 mV) at 95.0 mW, fed every 100 um | thirteenth run |
-| DRC and LVS | no marker | pass | thirteenth run |
-| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties | thirteenth run, sign-off `size` check |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | thirteenth run |
-| Coverage | 90% lines and branches | 98.4% and 96.7% | thirteenth run |
-| TopMetal2 | nothing of the block | 0 shapes | thirteenth run, own TopMetal2 check |
-| Scan shift | every chain | 8 chains pass | thirteenth run, own scan shift simulation |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | fourteenth run, sign-off `goals` |
+| Static IR drop | 3% per rail | 2.99% (35.8 mV) at 95.0 mW, fed every 100 um | fourteenth run |
+| DRC and LVS | no marker | pass | fourteenth run |
+| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties | fourteenth run, sign-off `size` check |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | fourteenth run |
+| Coverage | 90% lines and branches | 98.4% and 96.7% | fourteenth run |
+| TopMetal2 | nothing of the block | 0 shapes | fourteenth run, own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | fourteenth run, own scan shift simulation |
 
 Figures come from the runs named, each listed in `runs/runs.csv` with a
 record in `runs/`. Hold (+0.002 ns) and the IR drop (2.99% against 3%) pass
@@ -63,18 +62,12 @@ with little margin.
 
 Release 1.0 (commit `cd1faa4`) was not signed off; its release run was the
 seventh. Release 1.1 is commit `e2a06d0`, signed off by the tenth run on a
-reused build folder and again by the twelfth from an empty one.
-
-The commit that carries this README is no release. After `a589329` (the
-thirteenth run's commit, signed off) it holds the run records and one flow
-change: the clock buffer insertion of the gate balancing and of the ECO
-in one procedure (`flow/clock_buffer.tcl`). On the twelfth run's databases
-the clock tree stage and the first ECO round with that change gave the same
-databases (`scripts/same_layout.py`); its own `make signoff` from an empty
-build folder (the fourteenth run) was started and has no verdict yet.
-`make views` builds the hand-off views from the final database
-(`doc/integration.rst`, Hand-off views). `signoff run --release` has not
-been run.
+reused build folder and again by the twelfth from an empty one. The commit
+that carries this README is release 1.2, whose sign-off run is the
+fourteenth (commit `a9e7054`); it differs from that commit only in the run
+records and the documents, which the flow does not read. `make views`
+builds the hand-off views from the final database (`doc/integration.rst`,
+Hand-off views). `signoff run --release` has not been run.
 
 ### RTL freeze and later changes
 
@@ -98,7 +91,7 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   placed beside that lane's synchronizer (Gray bus report of the seventh
   run: 1.698 to 1.765 ns of spread from one shared register).
 
-The bench, coverage and mutants pass after them (thirteenth run).
+The bench, coverage and mutants pass after them (fourteenth run).
 
 ### Closed
 
@@ -124,8 +117,12 @@ The bench, coverage and mutants pass after them (thirteenth run).
   synchronizer; clock pin slew through an ECO buffer beside a register on
   an upper tree net. The records of the eighth to tenth runs give each
   cause and figure.
-- A `make signoff` from an empty build folder: the twelfth (`e2a06d0`) and
-  thirteenth (`a589329`) runs, each SIGNOFF PASS with every own check.
+- A `make signoff` from an empty build folder: the twelfth (`e2a06d0`),
+  thirteenth (`a589329`) and fourteenth (`a9e7054`) runs, each SIGNOFF PASS
+  with every own check.
+- Clock buffer insertion in one procedure (`flow/clock_buffer.tcl`) for the
+  clock tree stage's gate balancing and the ECO, in place of two copies
+  (fourteenth run).
 - Four of the tenth run's seven surviving mutants (15, 16, 21 and 95) are
   caught by the bench scenarios `test_mode` and `window_end`
   (`runs/signoff_thirteenth.rst`).
@@ -136,17 +133,15 @@ The bench, coverage and mutants pass after them (thirteenth run).
 
 ### Open
 
-- The fourteenth run, a `make signoff` of the clock buffer procedure's
-  commit from an empty build folder, has no verdict yet.
 - The ECO's hold repair legalizes the layout by itself (it moved 181 cells
   in the ninth run's first round). Since commit `055f4c0` the stage routes
   their nets again; sign-off's routing and LVS checks confirm each run's
   result.
-- Three mutants survive within the bars (thirteenth run): 101 (a deskew
-  compare whose only effect is a delay within the specification's 8-cycle
-  bound), 103 (`hrdata` between transfers, which the specification leaves
-  open) and 107 (no effect at a port found). The reasons are in
-  `runs/signoff_thirteenth.rst`.
+- Three mutants survive within the bars (thirteenth and fourteenth runs):
+  101 (a deskew compare whose only effect is a delay within the
+  specification's 8-cycle bound), 103 (`hrdata` between transfers, which
+  the specification leaves open) and 107 (no effect at a port found). The
+  reasons are in `runs/signoff_thirteenth.rst`.
 - With Verilator's random initial values (`+verilator+rand+reset+2`, seed
   3), which sign-off does not use for the RTL runs, every bench run stops
   at 4 ns on the assertion `fold_read_ends_p` in `rtl/csr.sv` before reset
