@@ -47,7 +47,7 @@ $(BUILD)/floorplan.hash: FORCE
 $(BUILD)/pdn.hash: FORCE
 	$(call hash_inputs,flow/pdn.tcl flow/settings.tcl)
 $(BUILD)/place.hash: FORCE
-	$(call hash_inputs,flow/place.tcl flow/settings.tcl constraints/func.sdc)
+	$(call hash_inputs,flow/place.tcl flow/spare_cells.tcl flow/settings.tcl constraints/func.sdc)
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.hash

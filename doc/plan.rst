@@ -344,3 +344,92 @@ chip feeds the block where its TopMetal2 straps cross the block's TopMetal1
 straps, at the pitch that the integration notes state, and the static drop
 must stay within 3% on each rail. In a chip the block's share of that drop
 adds to the top level's.
+
+The grid is sized for a drop of at most about 2% (24 mV) on each rail with
+the feed of the integration notes, every 100 um on each strap, which leaves
+a third of the specification's 3% to the chip's part. The figures below take
+the kit's sheet and cut resistances (Metal1 0.135 ohm/sq, TopMetal1
+0.021 ohm/sq, 20 ohm for each cut of Via1 to Via4, 4 ohm for TopVia1) and
+the power of the bench's sustained workload in the fourteenth sign-off run,
+95.0 mW, of which the SRAMs take 1.65 mW. At 1.2 V the rows draw 77.8 mA
+from each net over about 2.14 mm2 (the core's L less the SRAMs and their
+halos), 36 mA/mm2 on average.
+
+- Metal1 rails, 0.44 um wide (0.307 ohm/um). ``VDD`` and ``VSS`` alternate
+  at each row edge, so a rail feeds the two rows beside it, 7.56 um of
+  height: 0.27 uA per um of rail. A rail fed at both ends of a length L drops
+  i r L\ :sup:`2`/8 at its middle; fed from one end, i r L\ :sup:`2`/2 at
+  the far end, four times as much as over 2L fed from both. Between two
+  straps of one net (75.6 um) that is 0.06 mV, and 0.24 mV over 75.6 um
+  beyond the last strap.
+- Via stacks from Metal1 to TopMetal1 where a strap crosses a rail of its
+  net: five cuts at each of Via1 to Via4 and two TopVia1 cuts, 18 ohm. Each
+  carries the current of 75.6 um of rail, 21 uA, so 0.37 mV: the largest
+  part of the drop.
+- TopMetal1 straps, 2.2 um wide (0.0095 ohm/um), one of each net every
+  75.6 um, each serving a 75.6 um column: 2.7 uA per um. Fed every 100 um
+  they drop 0.03 mV between feeds, and 0.07 mV over the 74 um beyond a
+  ``VSS`` strap's last feed.
+
+The sum, 0.5 mV on average, stays under 2% even where the local current is
+ten times the average, which leaves room for the clock buffers and the
+lane clusters. The same terms give the rule that the grid must keep: a
+rail fed from one end reaches 2.4 mV, a tenth of the budget, at 240 um at
+the average current. So every rail must be fed at every strap that crosses
+it, and none from its ends alone. The fourteenth run broke that rule: the
+SRAM grid's halo, as wide as the rows' cut, took the via stacks of the rail
+at each SRAM's edge over its whole width, so that the rail below
+``u_llr_ram2`` was fed from one end across 787 um and dropped 35.8 mV
+(2.99%) while ``VSS``, whose rails there were fed, dropped 1.6 mV. The
+SRAM grid's halo is now 8 um, two less than the rows' cut, which keeps
+every stack; the floorplan check measures each rail's feeds (at most
+1.05 pitch between two, and one pitch beyond the last). The grid was drawn
+again with that halo on the fourteenth run's final layout, and sign-off's
+IR script of that run, with its power for each cell, read 1.80 mV (0.15%)
+on ``VDD`` and 1.55 mV (0.13%) on ``VSS``, against 35.8 mV and 1.55 mV with
+the old halo drawn the same way.
+
+Metal5 straps over the rows would not serve this budget. Metal5 runs east
+to west like the rails, so a Metal5 strap feeds no rail except the one under
+it, and its only gain, a second path between TopMetal1 straps, lowers a part
+that is already 0.03 mV. A pair of 1.8 um straps every 75.6 um would take
+about 10 of the 180 Metal5 tracks in that pitch (6%), on the layer that
+carries the long east-west nets (886,000 um of Metal5 wire in the fourteenth
+run, 22% of all signal wire). Metal5 is therefore used where it is needed,
+across the SRAMs' upright Metal4 supply pins at a 12 um pitch, and the
+rows climb to TopMetal1 directly. TopMetal1 carries no signal, so its
+straps cost no routing track; their via stacks block Metal2 to Metal5 only
+where they cross a rail. Current density is far inside the kit's limits:
+each rail segment carries 21 uA against 0.44 mA for a 0.44 um Metal1 line
+and 2 mA for five Via1 cuts, and each strap at most about 4 mA against
+33 mA.
+
+Spare cells
+-----------
+
+The block carries spare gates so that a fix after tape-out can be made in
+the metal layers alone. After global placement, ``flow/spare_cells.tcl``
+puts a cluster of 13 cells on a square grid of 250 um over the rows: two
+``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_a21o_1`` and one
+``sg13g2_mux2_1``, whose 20 inputs are tied to the cluster's two
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` cells, at most eight to each (the
+constraints' fanout limit), and whose outputs are left free. That covers an
+inverted or buffered signal, a two-input gate, an AND-OR term and a
+selection; the tie cells give the constants, and the ``sg13g2_tiehi``
+drives only four inputs. A grid point on an SRAM, its halo or the notch
+moves to the nearest free spot within half a pitch, or is left out; the
+cells fixed under the SRAM pins and the time base copies are kept clear,
+while a cluster may sit inside a lane cluster, whose flops legalization
+moves aside by a cluster's width. The cells and their tie nets are fixed and
+``dont_touch``, so repair and the ECO leave them alone. There is no spare
+flop: a ``dont_touch`` flop stops the clock tree builder, and a fix that needs
+a register would have to take one from logic that it replaces.
+
+The spare cells are added to the layout only, so the synthesized netlist
+and its cell count do not change. The floorplan check counts them by
+master and cluster, checks that their inputs are tied within their cluster
+and their outputs free, that they are fixed and ``dont_touch``, that they
+are 0.7% to 1.5% of the other cells, and that every cell of every unit has
+a cluster within 250 um (Manhattan distance); the counts and places of the
+release are in the integration notes.

@@ -21,9 +21,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # SRAM grid: the macros' supply pins run upright on Metal4, so Metal5 stripes
-# cross them and climb to the TopMetal1 straps
+# cross them and climb to the TopMetal1 straps. Its halo stays inside the
+# rows' cut (see sram_grid_halo), so that the rails beside an SRAM keep their
+# via stacks at every strap.
 define_pdn_grid -name sram_grid -macro -cells $sram_master -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -offset [expr {$macro_strap_pitch / 4.0}]
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

@@ -190,6 +190,7 @@ set dbu [$block getDefUnits]
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 set gap [expr {round($lane_cluster_gap * $dbu)}]
+set lane_cells_first [llength $fixed_cells]
 foreach lane {0 1 2 3} {
   set pin_box [[lindex [[$block findBTerm lane_clk$lane] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -255,6 +256,7 @@ foreach lane {0 1 2 3} {
   }
   set fixed_cells [lrange $fixed_cells 0 end-1]
 }
+set lane_cells_end [llength $fixed_cells]
 
 # Put each lane's copy of the Gray time base beside the synchronizer stage
 # that it feeds, in the free site next to that flop, so that every bit of
@@ -311,6 +313,13 @@ foreach iterm $test_loads {
 # too and inflates cells on a flat block.
 global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $fixed_cells { $inst setPlacementStatus PLACED }
+
+# Spare cells over the core, clear of the cells fixed under the SRAM pins
+# and of the time base copies. The lane clusters, which fill every other
+# site over about 300 by 340 um, take spares too: legalization moves a few
+# of their flops aside by a cluster's width.
+source flow/spare_cells.tcl
+insert_spare_cells [concat [lrange $fixed_cells 0 [expr {$lane_cells_first - 1}]] [lrange $fixed_cells $lane_cells_end end]]
 write_db $build/4_1_global_place.odb
 puts "place: global placement written"
 

@@ -55,6 +55,22 @@ set top_strap_width 2.2
 set top_strap_pitch 75.6
 set macro_strap_width 1.8
 set macro_strap_pitch 12.0
+# The SRAM grid's halo, inside which the core grid drops its via stacks.
+# Rows are cut at macro_halo, and their outer rail may reach 0.04 um into
+# it after rounding to the row grid; a via stack's TopVia1 landing reaches
+# 0.63 um either side of the rail's center. At a halo equal to macro_halo
+# the stacks of that rail were dropped over the SRAM's whole width, so that
+# the rail was fed from one end across 787 um (35.8 mV, 2.99%, in the
+# fourteenth sign-off run). Two microns less keeps every rail's stacks.
+set sram_grid_halo 8.0
+
+# Spare cells: a cluster on a square grid of this pitch over the rows, its
+# gates' inputs tied, outputs free. No flop: a dont_touch flop stops the
+# clock tree builder.
+set spare_pitch 250.0
+set spare_logic {sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a21o_1 sg13g2_mux2_1}
+set spare_ties {sg13g2_tielo sg13g2_tielo sg13g2_tiehi}
+set spare_tie_fanout 8
 
 # Placement
 set place_density 0.62

@@ -178,12 +178,12 @@ module ahb_slave (
 
   // Check the handshake
   property request_held_p;
-    @(posedge hclk)
+    @(posedge hclk) disable iff (!hresetn)
       bus_req && $past(bus_req) |-> $stable(bus_addr) && $stable(bus_write) && $stable(bus_wdata);
   endproperty
 
   property request_after_release_p;
-    @(posedge hclk)
+    @(posedge hclk) disable iff (!hresetn)
       bus_req && !$past(bus_req) |-> !$past(ack_sync) && $past(core_run);
   endproperty
 

@@ -566,12 +566,12 @@ module csr (
 
   // Check the handshake
   property ack_data_held_p;
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
       bus_ack && $past(bus_ack) |-> $stable(bus_rdata);
   endproperty
 
   property fold_read_ends_p;
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
       fold_rd_done |-> state == FOLD_WAIT;
   endproperty
 

@@ -107,7 +107,7 @@ module symbol_hist (
 
   // Check that no event lands in a half that is being cleared
   property no_event_in_clear;
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     close |-> !any_hit[close_half];
   endproperty
 

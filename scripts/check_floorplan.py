@@ -213,6 +213,157 @@ for net in block.getNets():
                 if box.getTechLayer().getName() == forbidden:
                     fail(f"pin {bterm.getName()} on {forbidden}")
 
+# Supply rails: each Metal1 rail piece is fed by via stacks to the straps
+# along its length, never from its ends alone. Between two feeds it may run
+# a little over one strap pitch, and past its last feed at most one pitch.
+# A rail fed from one end over a length L drops four times what it drops
+# over 2L fed from both ends, and the grid's budget in the plan assumes
+# feeds at every strap.
+strap_pitch = float(settings["top_strap_pitch"])
+feed_gap_limit = 1.05 * strap_pitch
+feed_end_limit = strap_pitch
+for net_name in ("VDD", "VSS"):
+    net = block.findNet(net_name)
+    if net is None:
+        fail(f"no supply net {net_name}")
+        continue
+    rails = {}
+    feeds = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getBlockVia() or box.getTechVia()
+                if via.getBottomLayer().getName() == "Metal1":
+                    y = (box.yMin() + box.yMax()) // 2
+                    feeds.setdefault(y, []).append((box.xMin() + box.xMax()) // 2)
+            elif box.getTechLayer().getName() == "Metal1":
+                y = (box.yMin() + box.yMax()) // 2
+                rails.setdefault(y, []).append((box.xMin(), box.xMax()))
+    pieces = 0
+    unfed = 0
+    worst_gap = (0, None)
+    worst_end = (0, None)
+    for y, spans in rails.items():
+        for x0, x1 in spans:
+            pieces += 1
+            xs = sorted(x for x in feeds.get(y, []) if x0 <= x <= x1)
+            where = f"{net_name} rail at y {um(y):.2f} from x {um(x0):.2f} to {um(x1):.2f}"
+            if not xs:
+                unfed += 1
+                fail(f"{where} has no via stack")
+                continue
+            gap = max([b - a for a, b in zip(xs, xs[1:])] or [0])
+            end = max(xs[0] - x0, x1 - xs[-1])
+            if gap > worst_gap[0]:
+                worst_gap = (gap, where)
+            if end > worst_end[0]:
+                worst_end = (end, where)
+            if um(gap) > feed_gap_limit:
+                fail(f"{where}: {um(gap):.1f} um between two feeds, over {feed_gap_limit:.1f} um")
+            if um(end) > feed_end_limit:
+                fail(f"{where}: {um(end):.1f} um beyond its last feed, over {feed_end_limit:.1f} um")
+    if pieces == 0:
+        fail(f"{net_name} has no Metal1 rails")
+        continue
+    note(f"{net_name}: {pieces} rail pieces, {sum(len(v) for v in feeds.values())} feeds; widest gap "
+         f"{um(worst_gap[0]):.1f} um, longest end {um(worst_end[0]):.1f} um ({worst_end[1]})")
+
+# Spare cells: clusters of the planned mix, inputs tied to the cluster's own
+# tie cells within their fanout, outputs free, fixed and dont_touch, about
+# 1% of the cells, and a cluster within one grid pitch of every cell
+def tcl_list(value):
+    return value.replace("{", " ").replace("}", " ").split()
+
+
+spare_logic = tcl_list(settings["spare_logic"])
+spare_ties = tcl_list(settings["spare_ties"])
+spare_pitch = float(settings["spare_pitch"])
+tie_fanout = int(settings["spare_tie_fanout"])
+mix = sorted(spare_logic + spare_ties)
+clusters = {}
+others = []
+for inst in block.getInsts():
+    match = re.match(r"^spare_(\d+)_\d+$", inst.getName())
+    if match:
+        clusters.setdefault(int(match.group(1)), []).append(inst)
+    elif not inst.getMaster().isBlock() and not re.match(r"^sg13g2_(fill|decap|antenna)", inst.getMaster().getName()):
+        others.append(inst)
+spare_count = sum(len(cells) for cells in clusters.values())
+counts = {}
+for cells in clusters.values():
+    for inst in cells:
+        counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+note(f"{spare_count} spare cells in {len(clusters)} clusters: "
+     + ", ".join(f"{counts[name]} {name}" for name in sorted(counts)))
+share = 100.0 * spare_count / max(1, len(others))
+note(f"spare cells are {share:.2f}% of the {len(others)} other cells")
+if not 0.7 <= share <= 1.5:
+    fail(f"spare cells are {share:.2f}% of the cells, not about 1% (0.7% to 1.5%)")
+centers = []
+bad_spares = 0
+for index, cells in sorted(clusters.items()):
+    names = sorted(inst.getMaster().getName() for inst in cells)
+    if names != mix:
+        fail(f"spare cluster {index} holds {names}, planned {mix}")
+    xs = [inst.getBBox().xMin() for inst in cells] + [inst.getBBox().xMax() for inst in cells]
+    ys = [inst.getBBox().yMin() for inst in cells] + [inst.getBBox().yMax() for inst in cells]
+    centers.append(((min(xs) + max(xs)) // 2, (min(ys) + max(ys)) // 2))
+    if um(max(xs) - min(xs)) > 0.25 * spare_pitch or um(max(ys) - min(ys)) > 0.25 * spare_pitch:
+        fail(f"spare cluster {index} is spread over {um(max(xs) - min(xs)):.1f} x {um(max(ys) - min(ys)):.1f} um")
+    for inst in cells:
+        problems = []
+        if not inst.isDoNotTouch():
+            problems.append("not dont_touch")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            problems.append(f"{inst.getPlacementStatus()}, not fixed")
+        is_tie = inst.getMaster().getName() in spare_ties
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            supply = {"POWER": "VDD", "GROUND": "VSS"}.get(mterm.getSigType())
+            if supply and (iterm.getNet() is None or iterm.getNet().getName() != supply):
+                problems.append(f"supply pin {mterm.getName()} not on {supply}")
+            if mterm.getSigType() != "SIGNAL":
+                continue
+            net = iterm.getNet()
+            if mterm.getIoType() == "INPUT":
+                drivers = [] if net is None else [other.getInst() for other in net.getITerms()
+                                                  if other.getMTerm().getIoType() == "OUTPUT"]
+                if len(drivers) != 1 or drivers[0] not in cells or drivers[0].getMaster().getName() not in spare_ties:
+                    problems.append(f"input {mterm.getName()} not tied by its cluster's tie cell")
+            elif mterm.getIoType() == "OUTPUT" and net is not None:
+                loads = [other for other in net.getITerms() if other.getInst() != inst]
+                if not is_tie and (loads or net.getBTerms()):
+                    problems.append(f"output {mterm.getName()} is used")
+                if is_tie:
+                    if len(loads) > tie_fanout:
+                        problems.append(f"tie drives {len(loads)} inputs, over {tie_fanout}")
+                    if any(other.getInst() not in cells for other in loads):
+                        problems.append("tie drives a cell outside its cluster")
+        if problems:
+            bad_spares += 1
+            if bad_spares <= 10:
+                fail(f"spare {inst.getName()} ({inst.getMaster().getName()}): {'; '.join(problems)}")
+if not clusters:
+    fail("no spare cells")
+else:
+    reach = {}
+    for inst in others:
+        if not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) // 2
+        y = (box.yMin() + box.yMax()) // 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centers)
+        unit = inst.getName().split(".")[0] if "." in inst.getName() else "(unnamed cells)"
+        if distance > reach.get(unit, (0, None))[0]:
+            reach[unit] = (distance, inst.getName())
+    for unit, (distance, name) in sorted(reach.items()):
+        if um(distance) > spare_pitch:
+            fail(f"{unit}: {name} is {um(distance):.0f} um from the nearest spare cluster, over {spare_pitch:.0f} um")
+    farthest = max(reach.items(), key=lambda item: item[1][0])
+    note(f"nearest spare cluster within {um(farthest[1][0]):.0f} um of every cell "
+         f"(farthest: {farthest[1][1]}), bound {spare_pitch:.0f} um; {len(reach)} units")
+
 # Scan: every flop a scan flop, and the scan ports in place
 plain = 0
 scan = 0

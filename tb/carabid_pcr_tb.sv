@@ -7,11 +7,14 @@ module carabid_pcr_tb;
 
   // Ports
   logic              clk_core;
-  logic              rst_n;
+  // rst_n and hresetn start at 1 so that power_up's 0 at time 0 is a falling
+  // edge even when the random initial value is 0; a declaration's initial
+  // value is set before the initial blocks run and makes no event
+  logic              rst_n = 1'b1;
   logic [3:0]        lane_clk;
   logic [3:0][31:0]  lane_data;
   logic              hclk;
-  logic              hresetn;
+  logic              hresetn = 1'b1;
   logic              hsel;
   logic [11:0]       haddr;
   logic [1:0]        htrans;

@@ -21,6 +21,8 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=3, help="compile jobs and runs side by side")
     parser.add_argument("--rtl", help="folder whose files replace the RTL files of the same name")
     parser.add_argument("--seed", type=int, default=1, help="Verilator's seed for the unique initial values")
+    parser.add_argument("--random-init", action="store_true",
+                        help="start every variable at a random value (+verilator+rand+reset+2) instead of zero")
     parser.add_argument("--optimize", default="-O0", help="C++ optimization; -O1 builds about ten times slower")
     parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for one run")
     parser.add_argument("runs", nargs="*", help="run names such as slip_fast (default: every run)")
@@ -96,6 +98,8 @@ def judge(text, returncode):
 def run_one(program, plusargs, period_ns, arguments, build_folder):
     name = run_name(plusargs)
     command = [str(program), f"+verilator+seed+{arguments.seed}", *plusargs.split(), f"+period_ns={period_ns}"]
+    if arguments.random_init:
+        command.insert(1, "+verilator+rand+reset+2")
     started = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=arguments.timeout)
