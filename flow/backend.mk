@@ -9,7 +9,8 @@ CORNERS := slow fast
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-.PHONY: scan cts global-route route finish layout eco backend-checks backend-cases signoff power-sources port-table
+.PHONY: scan cts global-route route finish layout eco backend-checks backend-cases signoff power-sources port-table \
+  spare-table
 
 scan: $(BUILD)/4_scan.odb
 cts: $(BUILD)/5_cts.odb
@@ -121,6 +122,11 @@ signoff:
 port-table: $(BUILD)/6_final.odb scripts/port_table.tcl
 	LAYOUT_DB=$< PORT_TABLE=doc/port_positions.rst $(BACKEND_OPENROAD) scripts/port_table.tcl 2>&1 \
 	  | grep -E "^port_table:|Error"
+
+# Spare cell clusters for the integration notes, from the final layout
+spare-table: $(BUILD)/6_final.odb scripts/spare_table.py
+	LAYOUT_DB=$< SPARE_TABLE=doc/spare_cells.rst $(BACKEND_OPENROAD) -python scripts/spare_table.py 2>&1 \
+	  | grep -E "^spare_table:|Error"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1,
 # written as sign-off's [power] sources

@@ -104,7 +104,7 @@ report_checks -path_delay max -group_path_count 3 -format full -fields {fanout c
 report_checks -path_delay min -group_path_count 3 -format full -fields {fanout cap slew} > $reports/global_route_hold_paths.txt
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} { exit }
 set worst [worst_slack -max]
-if {$worst < -1.0} {
+if {$worst < $global_route_setup_floor} {
   error "route: setup slack $worst ns at global route, too far from met for detailed routing"
 }
 

@@ -81,6 +81,14 @@ set setup_repair_tns 100
 
 # Global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Detailed routing starts only if the setup slack after the global-route
+# repair is above this. The estimate there reads the worst path 0.9 ns
+# worse than its extraction once routed: -0.974 ns against -0.072 ns in
+# the twelfth to fourteenth runs, on the LLR buffer's count-to-held path,
+# which the ECO then closed to +0.112 ns. The floor stops a run whose
+# routed slack would be below about -0.6 ns, more than the ECO's sizing
+# has closed.
+set global_route_setup_floor -1.5
 
 # Read the kit and a checkpoint into OpenROAD, slow and fast corners
 proc load_design {checkpoint} {
