@@ -10,13 +10,13 @@ clock it, reset it, time its ports and test it. What the ports and
 registers do is in the interface document, and how the block is built is in
 the plan.
 
-The block is signed off (SIGNOFF PASS) in its tenth sign-off run, commit
-``055f4c0``, the release run of release 1.1, and again in the twelfth to
-fourteenth runs, each built from an empty build folder. The fourteenth is
-the sign-off run of release 1.2. Those runs repeat
-the tenth run's layout exactly, so its figures below hold for them too.
-Every figure names the run that made it, each recorded in the run records.
-The open items are listed at the end.
+The block is signed off (SIGNOFF PASS) in its fifteenth sign-off run,
+commit ``d74894d``, built from an empty build folder, which wrote the record
+that release runs compare with; release 1.3 (commit ``08805c1``) adds only
+that record, and its release run is the sixteenth. Release 1.3 changes the
+power grid beside the SRAMs and adds spare cells against release 1.2 (the
+tenth to fourteenth runs' layout). Every figure names the run that made it,
+each recorded in the run records. The open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -81,7 +81,7 @@ Layers and keep-outs
      - none, as it belongs to the chip
 
 Signals stay within Metal1 to Metal5, as the specification requires. The
-tenth sign-off run measured no signal wire on Metal1, TopMetal1 or
+fifteenth sign-off run measured no signal wire on Metal1, TopMetal1 or
 TopMetal2.
 
 Keep the chip's cells and its wires on Metal1 to TopMetal1 out of the L. You
@@ -111,14 +111,19 @@ sign-off configuration holds. If your straps have another pitch, give it as
 ``FEED_PITCH_UM`` to ``make power-sources`` and run the IR drop check
 again.
 
-With that feed, the static drop inside the block was 2.99% (35.8 mV) at
-95.0 mW, the power of the testbench's sustained workload (tenth sign-off
-run), against the specification's 3% per rail. It leaves the block almost
-no room: a denser feed lowers it. Drops at the two levels add, so the chip's grid from its
-bumps to the crossings must stay within what your total allows less the
-block's part. The block is signed off against the specification's 3% per
-rail. If your budget leaves the block less, that limit must be tightened to
-match.
+With that feed, the static drop inside the block is 1.75 mV (0.146%) on
+``VDD`` and 1.55 mV (0.130%) on ``VSS`` at 94.9 mW, the power of the
+testbench's sustained workload (fifteenth sign-off run), against the
+specification's 3% per rail; the worst node of each net lies in lane 3's
+cluster under the notch, near x 110 to 390 um, y 485 um. Release 1.2 dropped
+35.8 mV (2.99%) on ``VDD`` because the rails along the SRAMs' edges had lost
+their via stacks over the SRAMs' width; the plan's power grid section derives
+the grid and gives the cause. Drops at the two levels add, so the chip's
+grid from its bumps to the crossings must stay within what your total allows
+less the block's part. The block is signed off against the specification's
+3% per rail. If your budget leaves the block less, that limit must be
+tightened to match; the block's own part leaves room for a limit of a few
+tenths of a percent.
 
 Clocks
 ------
@@ -134,51 +139,51 @@ Clocks
      - Mean at the registers, fast
    * - ``clk_core``
      - 133.33 MHz
-     - 2.369 ns
-     - 1.083 ns
-     - 2.036 ns
-     - 0.870 ns
+     - 2.249 ns
+     - 0.996 ns
+     - 1.976 ns
+     - 0.848 ns
    * - ``lane_clk0``
      - 133.33 MHz within 100 ppm
-     - 0.989 ns
-     - 0.422 ns
-     - 0.930 ns
-     - 0.390 ns
+     - 1.037 ns
+     - 0.440 ns
+     - 0.975 ns
+     - 0.407 ns
    * - ``lane_clk1``
      - 133.33 MHz within 100 ppm
-     - 1.064 ns
-     - 0.449 ns
-     - 0.998 ns
-     - 0.417 ns
+     - 1.000 ns
+     - 0.425 ns
+     - 0.942 ns
+     - 0.395 ns
    * - ``lane_clk2``
      - 133.33 MHz within 100 ppm
-     - 1.027 ns
-     - 0.439 ns
-     - 0.960 ns
-     - 0.403 ns
+     - 1.036 ns
+     - 0.442 ns
+     - 0.969 ns
+     - 0.407 ns
    * - ``lane_clk3``
      - 133.33 MHz within 100 ppm
-     - 0.975 ns
-     - 0.415 ns
-     - 0.916 ns
-     - 0.383 ns
+     - 0.982 ns
+     - 0.416 ns
+     - 0.923 ns
+     - 0.386 ns
    * - ``hclk``
      - 66.67 MHz
-     - 0.764 ns
-     - 0.316 ns
-     - 0.718 ns
-     - 0.296 ns
+     - 0.794 ns
+     - 0.325 ns
+     - 0.746 ns
+     - 0.305 ns
    * - ``test_clk``
      - 25 MHz, mode ``shift`` only
      - not measured
      - not measured
-     - 1.988 ns
-     - 0.843 ns
+     - 1.970 ns
+     - 0.836 ns
 
 Insertion is the latest arrival of the rising edge at any register or SRAM
 clock pin, from the project's clock tree check with the 5% derates. The mean
 is sign-off's mean arrival, from which the port budgets count. All figures
-are from the tenth sign-off run; the clock tree check times mode ``func``
+are from the fifteenth sign-off run; the clock tree check times mode ``func``
 only, so ``test_clk``'s insertion is not measured. The specification sets
 2.7 ns for ``clk_core`` and 1.2 ns for the lane clocks at the slow corner,
 which every clock meets.
@@ -285,7 +290,7 @@ state, under the same input timing.
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. A lockup latch
 holds the last bit of a clock domain's segment where a chain enters
-another domain. The chains of the tenth sign-off run, from the flow's scan
+another domain. The chains of the fifteenth sign-off run, from the flow's scan
 report:
 
 .. list-table::
@@ -398,15 +403,33 @@ and compares it with the database, traces the chains from each
 top with one block. ``make views-cases`` shows each check failing on a bad
 input.
 
+Spare cells
+-----------
+
+The block carries 663 spare cells in 51 clusters of 13, placed after global
+placement on a grid of tiles about 235 by 242 um over the rows, so that a
+fix after tape-out can be made in the metal layers alone. Each cluster
+holds two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``,
+two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_a21o_1``, one
+``sg13g2_mux2_1``, two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The gates'
+inputs are tied to the cluster's tie cells, at most eight to a tie cell,
+and their outputs are free; a fix cuts a tie connection and routes the new
+one. Every cell of the block has a cluster within 237 um (Manhattan
+distance), the lane clusters, the histogram and fold banks, the LLR unit and
+buffer, the CSR and the AHB slave among them. The cells are fixed and
+``dont_touch``; they are in the final netlist and the GDS, but not in the
+synthesized netlist. There is no spare flop.
+The table below is generated by ``make spare-table`` from the final layout.
+
+.. include:: spare_cells.rst
+
 Open items
 ----------
 
-The tenth sign-off run (commit ``055f4c0``) passed every check of sign-off
-and every own check of the project on a build folder that reused the ninth
-run's stages through detailed routing. The twelfth to fourteenth runs
-passed the same from an empty build folder, with the same layout. Hold
-(+0.002 ns at the fast corner) and the static IR drop (2.99% against 3%)
-pass with little margin.
+The fifteenth sign-off run (commit ``d74894d``) passed every check of
+sign-off and every own check of the project from an empty build folder.
+Hold passes with little margin: +0.0004 ns at the fast corner, on the LLR
+RAMs' write data pins, whose hold time at that corner is 0.353 ns.
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No

@@ -325,9 +325,10 @@ close to it.
 
 The fold banks lie in the southwest below lanes 2 and 3, bank 0 mirrored
 (MX) and bank 1 upright (R0), facing a shared channel of at least 60 um that
-holds their capture registers and control. At 702.83 um they are wider than
-the notch, so their column reaches 30 to 50 um east of the notch line, and
-the floorplan reserves that strip. The LLR RAMs stand in the east column
+holds their capture registers and control. At 702.83 um they are narrower
+than the frozen notch (798.72 um), so their column with its 10 um halo ends
+65.7 um west of the notch line (the floorplan stage prints it), and the
+rows east of it run on under the notch. The LLR RAMs stand in the east column
 beside the link pins, in two pairs that each face a channel. ``ahb_slave``,
 ``csr`` and the clock and test pins are on the south edge between the two
 SRAM groups.

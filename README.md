@@ -11,63 +11,62 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of the tenth sign-off run
-(`runs/signoff_tenth.rst`), which the twelfth to fourteenth runs repeat
-exactly: the fold banks in the southwest, the LLR RAMs in the east column
-and the notch in the northwest.
+The picture is the routed layout of the fifteenth sign-off run
+(`runs/signoff_fifteenth.rst`): the fold banks in the southwest, the LLR
+RAMs in the east column and the notch in the northwest.
 
 ## Status
 
-**SIGNOFF PASS** in the fourteenth sign-off run
-(`runs/signoff_fourteenth.rst`, commit `a9e7054`): `make signoff` from an
-empty build folder, with all 29 checks of `signoff run
-signoff/carabid_pcr.toml` passed in modes `func` and `shift` at every
-corner, within the frozen outline, the record check among them (against
-`runs/signoff.csv`). Every own check passed at both corners, each bad case
-failed its check, and the hand-off views passed their checks. The pending
-list `signoff/pending` is empty.
+**SIGNOFF PASS** in the fifteenth sign-off run
+(`runs/signoff_fifteenth.rst`, commit `d74894d`): `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder, with all 28 checks of
+`signoff run signoff/carabid_pcr.toml` passed in modes `func` and `shift` at
+every corner, within the frozen outline. It wrote the record
+`runs/signoff.csv` that release runs compare with. Every own check passed at
+both corners, each bad case failed its check, and the hand-off views passed
+their checks. The pending list `signoff/pending` is empty.
 
-The twelfth (`e2a06d0`, release 1.1) and thirteenth (`a589329`) runs passed
-the same way from empty build folders. `scripts/same_layout.py` found the
-clock-tree, routed, ECO and final databases of the twelfth and fourteenth
-runs the same as each other and as the ninth and tenth runs', so every
-timing, clock, power and layout figure below holds for all of them. The thirteenth run added bench
-scenarios, and the fourteenth a flow procedure that changes no layout.
+Against release 1.2 (fourteenth run) it changes the power grid beside the
+SRAMs, where one rail along each SRAM's edge had lost its via stacks over
+the SRAM's width (`VDD` dropped 2.99%, now 0.146%), and adds 663 spare
+cells in 51 clusters. The RTL's logic is unchanged; five assertions now wait
+for their reset.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | fourteenth run, bench `workload` |
-| Setup, func, slow corner | slack not negative | +0.112 ns | fourteenth run |
-| Hold, func and shift, slow and fast | slack not negative | +0.002 ns worst (fast) | fourteenth run |
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | fifteenth run, bench `workload` |
+| Setup, func, slow corner | slack not negative | +0.044 ns | fifteenth run |
+| Hold, func and shift, slow and fast | slack not negative | +0.0004 ns worst (fast) | fifteenth run |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | `clk_core` 0.429 ns, lanes 0.018 to 0.139 ns, `hclk` 0.015 ns | fourteenth run, own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.369 ns | fourteenth run, own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 0.975 to 1.064 ns | fourteenth run, own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 1.057 ns and 2.144 ns at slow, 0.405 ns and 0.849 ns at fast | fourteenth run, Gray bus report |
+| Skew, every domain | 0.6 ns | `clk_core` 0.392 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | fifteenth run, own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.249 ns | fifteenth run, own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | fifteenth run, own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | fifteenth run, Gray bus report |
 | Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | floorplan stage |
-| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | fourteenth run, sign-off `goals` |
-| Static IR drop | 3% per rail | 2.99% (35.8 mV) at 95.0 mW, fed every 100 um | fourteenth run |
-| DRC and LVS | no marker | pass | fourteenth run |
-| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties | fourteenth run, sign-off `size` check |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | fourteenth run |
-| Coverage | 90% lines and branches | 98.4% and 96.7% | fourteenth run |
-| TopMetal2 | nothing of the block | 0 shapes | fourteenth run, own TopMetal2 check |
-| Scan shift | every chain | 8 chains pass | fourteenth run, own scan shift simulation |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | fifteenth run, sign-off `goals` |
+| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW, fed every 100 um | fifteenth run, `scripts/ir_report.py` |
+| Rail feeds | no rail fed from its ends alone | widest gap between feeds 75.6 um, longest end 73.9 um | fifteenth run, floorplan check |
+| DRC and LVS | no marker | pass | fifteenth run |
+| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties; 663 spare cells added in the layout | fifteenth run, sign-off `size` check, floorplan check |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | fifteenth run |
+| Coverage | 90% lines and branches | 98.4% and 96.7% | fifteenth run |
+| TopMetal2 | nothing of the block | 0 shapes | fifteenth run, own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | fifteenth run, own scan shift simulation |
 
 Figures come from the runs named, each listed in `runs/runs.csv` with a
-record in `runs/`. Hold (+0.002 ns) and the IR drop (2.99% against 3%) pass
-with little margin.
+record in `runs/`. Hold (+0.0004 ns) passes with little margin.
 
 ### Release
 
-Release 1.0 (commit `cd1faa4`) was not signed off; its release run was the
-seventh. Release 1.1 is commit `e2a06d0`, signed off by the tenth run on a
-reused build folder and again by the twelfth from an empty one. The commit
-that carries this README is release 1.2, whose sign-off run is the
-fourteenth (commit `a9e7054`); it differs from that commit only in the run
-records and the documents, which the flow does not read. `make views`
-builds the hand-off views from the final database (`doc/integration.rst`,
-Hand-off views). `signoff run --release` has not been run.
+Release 1.3 is commit `08805c1`: commit `d74894d`, signed off by the
+fifteenth run, with that run's record `runs/signoff.csv`. Its release run,
+`make signoff THREADS=7 SIGNOFF_FLAGS=--release` from a clean checkout of
+`08805c1` (the sixteenth run), has no verdict in this commit; until one is
+recorded in `runs/`, `signoff run --release` has not passed on it.
+`make views` builds the hand-off views from the final database
+(`doc/integration.rst`, Hand-off views). Release 1.2 (commit `11ca740`,
+fourteenth run) and 1.1 (commit `e2a06d0`, tenth and twelfth runs) came
+before; release 1.0 (commit `cd1faa4`) was not signed off.
 
 ### RTL freeze and later changes
 
@@ -91,7 +90,7 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   placed beside that lane's synchronizer (Gray bus report of the seventh
   run: 1.698 to 1.765 ns of spread from one shared register).
 
-The bench, coverage and mutants pass after them (fourteenth run).
+The bench, coverage and mutants pass after them (fifteenth run).
 
 ### Closed
 
@@ -126,6 +125,23 @@ The bench, coverage and mutants pass after them (fourteenth run).
 - Four of the tenth run's seven surviving mutants (15, 16, 21 and 95) are
   caught by the bench scenarios `test_mode` and `window_end`
   (`runs/signoff_thirteenth.rst`).
+- Power grid beside the SRAMs: the SRAM grid's halo (8 um) now lies inside
+  the rows' cut (10 um), so the rail along each SRAM's edge keeps a via
+  stack at every strap; it had been fed from one end over 787 um. The plan
+  derives the grid from the current and a 2% budget (`doc/plan.rst`, Power
+  grid), and the floorplan check measures every rail's feeds (fifteenth
+  run: `VDD` 2.99% to 0.146%).
+- Spare cells: 663 in 51 clusters of 13 (gates, multiplexer, buffer,
+  inverters, tie cells; no flop), 1.06% of the cells, every cell within
+  237 um of a cluster, fixed and `dont_touch`; the floorplan check counts
+  and checks them, and `make spare-table` lists them for the integration
+  notes (`doc/spare_cells.rst`).
+- The bench under random initial values: `rst_n` and `hresetn` start at 1,
+  so that reset falls at time 0, and the assertions of `csr`, `ahb_slave`
+  and `symbol_hist` wait for their reset. `python3 tb/run_bench.py
+  --random-init --seed N regs` passes for seeds 1 to 5; seed 1 failed
+  before the assertions' change and seed 3 before the bench's.
+- The record `runs/signoff.csv`, written by the fifteenth run.
 - FIFO depth: the whole bench at depths 8 to 24. 16 is the smallest depth
   that keeps every event; depths 8 to 14 lose events when a lane leads the
   slowest running lane by more than `D - 7` slots (`runs/cell_counts.rst`),
@@ -133,19 +149,23 @@ The bench, coverage and mutants pass after them (fourteenth run).
 
 ### Open
 
+- Hold passes by +0.0004 ns at the fast corner (fifteenth run), on the
+  LLR RAMs' write data pins (macro hold time 0.353 ns). The ECO repairs
+  hold with a margin of 0.03 ns on its own extraction, which reads these
+  pins slightly more optimistically than sign-off; a larger margin on these
+  pins was not tried.
 - The ECO's hold repair legalizes the layout by itself (it moved 181 cells
   in the ninth run's first round). Since commit `055f4c0` the stage routes
   their nets again; sign-off's routing and LVS checks confirm each run's
   result.
-- Three mutants survive within the bars (thirteenth and fourteenth runs):
+- Three mutants survive within the bars (thirteenth to fifteenth runs):
   101 (a deskew compare whose only effect is a delay within the
   specification's 8-cycle bound), 103 (`hrdata` between transfers, which
   the specification leaves open) and 107 (no effect at a port found). The
   reasons are in `runs/signoff_thirteenth.rst`.
-- With Verilator's random initial values (`+verilator+rand+reset+2`, seed
-  3), which sign-off does not use for the RTL runs, every bench run stops
-  at 4 ns on the assertion `fold_read_ends_p` in `rtl/csr.sv` before reset
-  has acted: the bench's `rst_n` may start at 0 without an edge.
+- The global-route estimate reads the LLR buffer's count-to-held path about
+  1 ns worse than its routed extraction (-1.009 ns against +0.044 ns in the
+  fifteenth run), so the flow's floor before detailed routing is -1.5 ns.
 
 ## Test command
 
@@ -156,7 +176,8 @@ lock,design,bench,mutants,coverage`, the four-state check of the control
 outputs with Icarus (and its bad case), and the flow through placement and
 scan stitching with its checks: unconstrained endpoints and constraints that
 match nothing in both modes, legal macros, whole supply nets, `signoff run
---early` on the placed database, and the floorplan check with its bad cases.
+--early` on the placed database, and the floorplan check (outline, pins,
+layers, every rail's feeds, the spare cells, scan flops) with its bad cases.
 It prints `N passed, N failed`. `.ci/run` calls it.
 
 `make signoff` builds everything from a clean build folder, runs `signoff run
@@ -193,7 +214,7 @@ views.
     make synth        # Yosys, build/flow/1_synth.v
     make floorplan    # L-shaped die, SRAMs, pins, scan flops
     make pdn          # Metal5 and TopMetal1 grid
-    make place        # port buffers, capture and lane clusters, placement, repair
+    make place        # port buffers, capture and lane clusters, placement, spare cells, repair
     make scan cts     # chains, clock trees
     make global-route # global route and its repair alone, to judge a change
     make route eco    # detailed routing, then the ECO on the extracted layout
@@ -201,7 +222,9 @@ views.
     make views        # hand-off views into build/flow/views
     make signoff      # everything from a clean build, sign-off, own checks, views
                       # (KEEP_BUILD=1 keeps unchanged stages; SIGNOFF_FLAGS=--record
-                      # writes runs/signoff.csv)
+                      # writes runs/signoff.csv; SIGNOFF_FLAGS=--release judges
+                      # the release bars)
+    make spare-table  # spare cell table of the integration notes, from the layout
     make cell-counts  # cells by unit at FIFO depths 8, 16 and 24
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the
