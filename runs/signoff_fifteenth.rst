@@ -157,7 +157,13 @@ Wire length                            4,016,452 um                4,011,027 um
 =====================================  ==========================  ==========================
 
 Both hold figures are the same class: the write data of the LLR RAMs at the
-fast corner, where the macro's hold time is 0.353 ns; the ECO repairs hold
-with a margin of 0.03 ns on its own extraction, which reads these pins a
-little more optimistically than sign-off. The slack stayed positive but is
-thinner than before, and is listed as open.
+fast corner, where the macro's hold time is 0.353 ns. Timed with the
+ECO's second-round extraction (``6_eco1.odb`` with ``6_eco_fast.spef``, the
+SDC's derates) the path ``u_llr_unit.word[23]`` to ``u_llr_ram0``'s
+``A_DIN[23]`` reads +0.0007 ns, and with sign-off's extraction of the final
+layout +0.0004 ns, in a session of its own for each. The round's
+``repair_timing -hold -hold_margin 0.03`` found 8 endpoints under its
+margin, inserted one buffer (on ``u_fold_bank0``'s ``A_DIN[8]``), and then
+reported its worst endpoint at +0.030 ns, so it left this path: its view
+after its own legalization differs from the extraction. The slack stayed
+positive but is thinner than before, and is listed as open.

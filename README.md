@@ -150,10 +150,14 @@ The bench, coverage and mutants pass after them (fifteenth run).
 ### Open
 
 - Hold passes by +0.0004 ns at the fast corner (fifteenth run), on the
-  LLR RAMs' write data pins (macro hold time 0.353 ns). The ECO repairs
-  hold with a margin of 0.03 ns on its own extraction, which reads these
-  pins slightly more optimistically than sign-off; a larger margin on these
-  pins was not tried.
+  LLR RAMs' write data pins (macro hold time 0.353 ns). The ECO's second
+  round reads the path at +0.0007 ns on its own extraction, under its
+  repair margin of 0.03 ns, yet `repair_timing -hold` inserted one buffer
+  elsewhere and then reported every endpoint at +0.030 ns or more, so the
+  path kept its slack; the resizer's view after its own legalization
+  differs from the extraction. A scripted repair of the endpoints that the
+  extraction reads under the margin (`insert_buffer` with a delay cell) was
+  not tried.
 - The ECO's hold repair legalizes the layout by itself (it moved 181 cells
   in the ninth run's first round). Since commit `055f4c0` the stage routes
   their nets again; sign-off's routing and LVS checks confirm each run's
