@@ -164,6 +164,9 @@ SDC's derates) the path ``u_llr_unit.word[23]`` to ``u_llr_ram0``'s
 layout +0.0004 ns, in a session of its own for each. The round's
 ``repair_timing -hold -hold_margin 0.03`` found 8 endpoints under its
 margin, inserted one buffer (on ``u_fold_bank0``'s ``A_DIN[8]``), and then
-reported its worst endpoint at +0.030 ns, so it left this path: its view
-after its own legalization differs from the extraction. The slack stayed
-positive but is thinner than before, and is listed as open.
+reported its worst endpoint at +0.030 ns, so it left this path. Loading
+both corners as the ECO does gives +0.0007 ns as well, so the corners do not
+explain it; the round's incremental global routing warned on this group of
+nets (GRT-0304 on ``u_llr_buffer.word[28]``), so the repair probably timed
+them on global-route estimates after its own change (not confirmed). The
+slack stayed positive but is thinner than before, and is listed as open.

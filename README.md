@@ -154,10 +154,13 @@ The bench, coverage and mutants pass after them (fifteenth run).
   round reads the path at +0.0007 ns on its own extraction, under its
   repair margin of 0.03 ns, yet `repair_timing -hold` inserted one buffer
   elsewhere and then reported every endpoint at +0.030 ns or more, so the
-  path kept its slack; the resizer's view after its own legalization
-  differs from the extraction. A scripted repair of the endpoints that the
-  extraction reads under the margin (`insert_buffer` with a delay cell) was
-  not tried.
+  path kept its slack. The same session, with both corners loaded, also
+  reads +0.0007 ns before the repair, so the corners do not explain it; the
+  round's incremental global routing warned on this group of nets
+  (GRT-0304 on `u_llr_buffer.word[28]`), so the repair probably timed them
+  on global-route estimates after its own change (not confirmed). A
+  scripted repair of the endpoints that the extraction reads under the
+  margin (`insert_buffer` with a delay cell) was not tried.
 - The ECO's hold repair legalizes the layout by itself (it moved 181 cells
   in the ninth run's first round). Since commit `055f4c0` the stage routes
   their nets again; sign-off's routing and LVS checks confirm each run's
