@@ -13,7 +13,8 @@ the plan.
 The block is signed off (SIGNOFF PASS) in its fifteenth sign-off run,
 commit ``d74894d``, built from an empty build folder, which wrote the record
 that release runs compare with; release 1.3 (commit ``08805c1``) adds only
-that record, and its release run is the sixteenth. Release 1.3 changes the
+that record, and its release run, the sixteenth, passed sign-off's release
+bars with the same layout. Release 1.3 changes the
 power grid beside the SRAMs and adds spare cells against release 1.2 (the
 tenth to fourteenth runs' layout). Every figure names the run that made it,
 each recorded in the run records. The open items are listed at the end.

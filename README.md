@@ -17,16 +17,20 @@ RAMs in the east column and the notch in the northwest.
 
 ## Status
 
-**SIGNOFF PASS** in the fifteenth sign-off run
-(`runs/signoff_fifteenth.rst`, commit `d74894d`): `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder, with all 28 checks of
+**SIGNOFF PASS under `--release`** in the sixteenth sign-off run
+(`runs/signoff_sixteenth.rst`): `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of release 1.3, commit `08805c1`, with all 30 checks of
 `signoff run signoff/carabid_pcr.toml` passed in modes `func` and `shift` at
-every corner, within the frozen outline. It wrote the record
-`runs/signoff.csv` that release runs compare with. Every own check passed at
-both corners, each bad case failed its check, and the hand-off views passed
-their checks. The pending list `signoff/pending` is empty.
+every corner, within the frozen outline, the lock and the record (against
+`runs/signoff.csv`) among them. Every own check passed at both corners, each
+bad case failed its check, and the hand-off views passed their checks. The
+pending list `signoff/pending` is empty. The fifteenth run
+(`runs/signoff_fifteenth.rst`, commit `d74894d`) wrote that record from an
+empty build folder with the same result, and `scripts/same_layout.py` found
+the two runs' routed and final databases the same, so the figures below
+hold for both.
 
-Against release 1.2 (fourteenth run) it changes the power grid beside the
+Against release 1.2 (fourteenth run), release 1.3 changes the power grid beside the
 SRAMs, where one rail along each SRAM's edge had lost its via stacks over
 the SRAM's width (`VDD` dropped 2.99%, now 0.146%), and adds 663 spare
 cells in 51 clusters. The RTL's logic is unchanged; five assertions now wait
@@ -61,8 +65,9 @@ record in `runs/`. Hold (+0.0004 ns) passes with little margin.
 Release 1.3 is commit `08805c1`: commit `d74894d`, signed off by the
 fifteenth run, with that run's record `runs/signoff.csv`. Its release run,
 `make signoff THREADS=7 SIGNOFF_FLAGS=--release` from a clean checkout of
-`08805c1` (the sixteenth run), has no verdict in this commit; until one is
-recorded in `runs/`, `signoff run --release` has not passed on it.
+`08805c1`, is the sixteenth: SIGNOFF PASS, nothing open. The commit that
+carries this README differs from `08805c1` only in run records and
+documents, which the flow does not read.
 `make views` builds the hand-off views from the final database
 (`doc/integration.rst`, Hand-off views). Release 1.2 (commit `11ca740`,
 fourteenth run) and 1.1 (commit `e2a06d0`, tenth and twelfth runs) came
@@ -141,7 +146,8 @@ The bench, coverage and mutants pass after them (fifteenth run).
   and `symbol_hist` wait for their reset. `python3 tb/run_bench.py
   --random-init --seed N regs` passes for seeds 1 to 5; seed 1 failed
   before the assertions' change and seed 3 before the bench's.
-- The record `runs/signoff.csv`, written by the fifteenth run.
+- The record `runs/signoff.csv`, written by the fifteenth run, and the
+  first `signoff run --release`: the sixteenth run, on release 1.3.
 - FIFO depth: the whole bench at depths 8 to 24. 16 is the smallest depth
   that keeps every event; depths 8 to 14 lose events when a lane leads the
   slowest running lane by more than `D - 7` slots (`runs/cell_counts.rst`),
