@@ -122,8 +122,9 @@ The bench, coverage and mutants pass after them (fifteenth run).
   an upper tree net. The records of the eighth to tenth runs give each
   cause and figure.
 - A `make signoff` from an empty build folder: the twelfth (`e2a06d0`),
-  thirteenth (`a589329`) and fourteenth (`a9e7054`) runs, each SIGNOFF PASS
-  with every own check.
+  thirteenth (`a589329`), fourteenth (`a9e7054`), fifteenth (`d74894d`) and
+  sixteenth (`08805c1`, under `--release`) runs, each SIGNOFF PASS with
+  every own check.
 - Clock buffer insertion in one procedure (`flow/clock_buffer.tcl`) for the
   clock tree stage's gate balancing and the ECO, in place of two copies
   (fourteenth run).
