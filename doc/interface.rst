@@ -735,12 +735,12 @@ Addresses are byte addresses on ``haddr[11:0]``; bits 1:0 are ignored.
      - windows closed since ``enable`` rose (32 bits, wraps)
    * - 0x034
      - ``LLR_DROPPED``
-     - RO
+     - RO, WC from ECO 1
      - 0
      - LLR words discarded or dropped (32 bits, saturating)
    * - 0x038
      - ``FOLD_DROPPED``
-     - RO
+     - RO, WC from ECO 1
      - 0
      - 15:0 bank 0; 31:16 bank 1 (saturating)
    * - 0x03C
@@ -775,7 +775,7 @@ Addresses are byte addresses on ``haddr[11:0]``; bits 1:0 are ignored.
      - pixels 63:32
    * - 0x054 + 0x20*i
      - ``LANE_LATE``
-     - RO
+     - RO, WC from ECO 1
      - 0
      - 15:0 late events (saturating)
    * - 0x058 + 0x20*i
@@ -812,6 +812,35 @@ Reads of ``LANE_COUNT_A`` and ``LANE_COUNT_B`` return the last completed
 snapshot. ``LANE_LATE`` counts in ``clk_core``. ``IRQ_STATUS.lane_stopped`` is
 set when a lane becomes stopped.
 
+Clearing the status counters (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 clears ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` only
+with ``rst_n``, and ignores writes to them. From ECO 1 on, a word write with
+any data to one of them (access WC in the table) clears it. All three count in
+``clk_core``, so the write takes effect in the core cycle in which the bridge
+executes it, and a read that completes after the write's OKAY returns the
+count from that cycle on. No event is lost: a drop or late event in the
+clearing cycle is counted from zero, so the register then reads that cycle's
+increment alone (an LLR drop adds the number of words discarded, from 1 to
+1,023, and ``FOLD_DROPPED`` adds 0 to 2 for each bank). A clear of a saturated
+register works the same way. A write to ``FOLD_DROPPED`` clears both banks'
+halves together. A write to lane ``i``'s ``LANE_LATE`` clears that lane's
+count alone. The ``IRQ_STATUS`` bits of these events are not changed by a
+clear.
+
+The wrapping counters ``SYMBOL_COUNT`` and ``SLIP_COUNT`` stay read-only,
+because software takes differences of them. The lane counters behind
+``LANE_COUNT_A`` and ``LANE_COUNT_B`` stay cleared by the lane's reset alone,
+because a clear of them would have to cross each lane's clock. A write to any
+of them is ignored with OKAY, as before.
+
+A write while the core is in reset gets ERROR like any register access, and
+clears nothing more than the reset does. A write that starts during
+``hresetn`` is ignored and clears nothing. A clearing write in progress when
+``hresetn`` is asserted may or may not take effect, as for any register write
+that ``hresetn`` abandons.
+
 Where requests meet
 -------------------
 
@@ -844,3 +873,17 @@ Where requests meet
    * - ``IRQ_STATUS`` write-one-to-clear and a new event of the same bit
      - both in one cycle
      - the bit stays set
+   * - ``LLR_DROPPED``, ``FOLD_DROPPED`` or ``LANE_LATE`` (ECO 1)
+     - a clearing write and an increment in one ``clk_core`` cycle
+     - the register reads the increment alone; the count from before is lost
+       and the event is not
+   * - the same, at saturation (ECO 1)
+     - a clearing write to a register at its maximum, with or without an
+       increment
+     - the register reads that cycle's increment, 0 without one, and counts
+       on from there
+   * - the same, in reset (ECO 1)
+     - a clearing write while ``rst_n`` is asserted or within the two ``hclk``
+       edges after its release
+     - the write gets ERROR and changes nothing; the counters read 0 after
+       the reset
