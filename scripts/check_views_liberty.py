@@ -178,6 +178,18 @@ def read_in_tools(path, cell, mode, declarations, work):
     return {line.split()[1] for line in output.splitlines() if line.startswith("pin ")}
 
 
+
+def sign_off_configuration(path):
+    with open(path, "rb") as source:
+        configuration = tomllib.load(source)
+    included = configuration.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    parts = [configuration]
+    for name in included:
+        parts += sign_off_configuration(name)
+    return parts
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=sorted(REQUIRED))
@@ -194,11 +206,12 @@ def main():
     if failures:
         sys.exit(1)
 
-    # Inputs that the configuration lists as unread carry no arc
-    with open("signoff/carabid_pcr.toml", "rb") as source:
-        configuration = tomllib.load(source)
-    unread = {name for entry in configuration.get("allow", []) if entry.get("what") == "unread_input"
-              for name in entry.get("names", [])}
+    # Inputs that the configuration and its included files list as unread
+    # carry no arc
+    unread = set()
+    for configuration in sign_off_configuration("signoff/carabid_pcr.toml"):
+        unread |= {name for entry in configuration.get("allow", []) if entry.get("what") == "unread_input"
+                   for name in entry.get("names", [])}
     ports, declarations = netlist_ports(arguments.netlist)
     work = tempfile.mkdtemp(prefix="check_views_liberty_")
     note(f"{len(ports)} port bits in {arguments.netlist}, unread inputs {' '.join(sorted(unread))}")
