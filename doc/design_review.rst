@@ -11,7 +11,12 @@ its severity, what the specification now does about it, and the testbench
 scenario (``+test=NAME``) or flow run that covers it. Where the bench's limit
 of 12 runs puts several scenarios in one run (``+test=a,b``), the row names the
 run as well. Rows 1 to 12 are the first
-review, rows S1 to S5 the second and rows R1 to R6 the third.
+review, rows S1 to S5 the second and rows R1 to R6 the third. Rows E1 to E6
+are the review of ECO 1 (the specification's section on clearing the status
+counters, with its register map entries and rows of "Where requests meet"),
+worked through by one reviewer who had the requirements and that section;
+rows E7 and E8 came up while its testbench scenario was written from the
+same section.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +205,74 @@ review, rows S1 to S5 the second and rows R1 to R6 the third.
        a lane is in reset until ``lane_ready``, and a disabled or stopped
        lane's entries are read and discarded.
      - ``lane_stop``, ``restart``
-
+   * - E1
+     - A clearing write while both resets are asserted: the first text gave
+       ERROR for a write while the core is in reset and "ignored" for a
+       write during ``hresetn``, so this case had two outcomes.
+     - moderate
+     - The specification now gives both: ERROR and no change while only
+       ``rst_n`` is asserted, and every access ignored with OKAY while
+       ``hresetn`` is asserted.
+     - ``counter_clear`` (run with ``regs``) for ``rst_n``; no scenario
+       sends a clearing write during ``hresetn``
+   * - E2
+     - Software reads ``LLR_DROPPED``, then clears it, with drops arriving:
+       the drops between the read and the clear are in neither figure, so
+       "no event is lost" did not hold for the sum of readings.
+     - moderate
+     - The specification limits the promise to the clearing cycle, states
+       that events between a read and the next clear are counted in neither,
+       and tells software to measure a rate by clearing, waiting and reading.
+     - specification text; ``counter_clear`` reads after clears in traffic
+   * - E3
+     - A read issued just after a clear, with events arriving: the first
+       text gave the clear's cycle but not the cycle in which a read samples
+       its register, so the value read could not be predicted.
+     - moderate
+     - The specification places the clear in exactly one core cycle between
+       the write's address phase and its OKAY, and the read's sample likewise,
+       and says that a testbench accepts the range that the two windows allow.
+     - ``counter_clear`` (run with ``regs``)
+   * - E4
+     - ``hresetn`` asserted while a clearing write is in flight in the bridge:
+       the first text did not say whether the clear happens.
+     - minor
+     - It may or may not take effect, as for any register write that
+       ``hresetn`` abandons, but if it does, it takes effect before the core
+       executes the first access after the release.
+     - not tested: no scenario abandons a clearing write
+   * - E5
+     - The first text gave an LLR drop increment of up to 1,023 words in one
+       cycle, the width of the drop count port, while the buffer discards at
+       most one codeword half of 512 words.
+     - minor
+     - The specification gives 1 to 512.
+     - ``counter_clear`` (run with ``regs``) checks each read against the
+       model's drop counts; no run drops 512 words in one cycle
+   * - E6
+     - Software cannot tell from ``ID`` whether a part clears the counters.
+     - minor
+     - Not changed: the ``ID`` constant is folded into the read multiplexer,
+       so changing it would be a second patch outside the counters. The
+       specification gives a test by writing ``LANE_LATE`` of a lane with a
+       count that is not 0 and reading it back.
+     - none
+   * - E7
+     - A clear that wins over the increment of its own cycle reads at the
+       ports like a correct clear one cycle later, which the clearing window
+       allows, so no port-level check can see the rule broken.
+     - moderate
+     - Assertions in ``csr`` check, in every run, that the register holds
+       the clearing cycle's increment in the next cycle (part of the ECO's
+       patch).
+     - every run; a ``csr`` whose clear wins fails them in ``counter_clear``
+   * - E8
+     - The specification gives no delay from a late entry, a fold drop or a
+       discarded LLR word to its count, so a read right after an event has
+       no exact expected value.
+     - minor
+     - Not changed. The testbench allows 8 core cycles for each such step.
+       A probe of the bench measured about 4 to 5 cycles from an entry's
+       write to its late count, 4.5 to 6 to a fold arrival, and one cycle
+       from a dropped LLR word to its count.
+     - ``counter_clear`` (run with ``regs``)

@@ -818,16 +818,24 @@ Clearing the status counters (ECO 1)
 Release 1.3 clears ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` only
 with ``rst_n``, and ignores writes to them. From ECO 1 on, a word write with
 any data to one of them (access WC in the table) clears it. All three count in
-``clk_core``, so the write takes effect in the core cycle in which the bridge
-executes it, and a read that completes after the write's OKAY returns the
-count from that cycle on. No event is lost: a drop or late event in the
-clearing cycle is counted from zero, so the register then reads that cycle's
-increment alone (an LLR drop adds the number of words discarded, from 1 to
-1,023, and ``FOLD_DROPPED`` adds 0 to 2 for each bank). A clear of a saturated
-register works the same way. A write to ``FOLD_DROPPED`` clears both banks'
-halves together. A write to lane ``i``'s ``LANE_LATE`` clears that lane's
-count alone. The ``IRQ_STATUS`` bits of these events are not changed by a
-clear.
+``clk_core``. The clear takes effect in exactly one core cycle, the one in
+which the bridge executes the write, which lies between the write's address
+phase and its OKAY. A read likewise samples its register in one core cycle
+between its address phase and its OKAY. Any such pair of cycles may occur, so
+with events arriving, a read that follows a clear returns the events counted
+from the clearing cycle up to the read's cycle, and a testbench must accept
+the range that these two windows allow.
+
+An event in the clearing cycle itself is counted from zero, so that the
+register then holds that cycle's increment alone: an LLR drop adds the number
+of words discarded in that cycle (1 to 512), a late event adds 1, and
+``FOLD_DROPPED`` adds 0 to 2 to each bank. A clear of a saturated register
+works the same way. Events between a read and the next clear are counted in
+neither, so a clear does not give a gap-free total. To measure a rate, clear
+the register, wait, and read it. The interval is then known to within one
+access at either end. A write to ``FOLD_DROPPED`` clears both banks' halves
+together. A write to lane ``i``'s ``LANE_LATE`` clears that lane's count
+alone. The ``IRQ_STATUS`` bits of these events are not changed by a clear.
 
 The wrapping counters ``SYMBOL_COUNT`` and ``SLIP_COUNT`` stay read-only,
 because software takes differences of them. The lane counters behind
@@ -835,11 +843,17 @@ because software takes differences of them. The lane counters behind
 because a clear of them would have to cross each lane's clock. A write to any
 of them is ignored with OKAY, as before.
 
-A write while the core is in reset gets ERROR like any register access, and
-clears nothing more than the reset does. A write that starts during
-``hresetn`` is ignored and clears nothing. A clearing write in progress when
+While ``rst_n`` is asserted and ``hresetn`` is not, a clearing write gets
+ERROR like any register access and changes nothing; the counters are held at
+0 by the reset. While ``hresetn`` is asserted, every access is ignored with
+OKAY, whatever the state of ``rst_n``. A clearing write in progress when
 ``hresetn`` is asserted may or may not take effect, as for any register write
-that ``hresetn`` abandons.
+that ``hresetn`` abandons, but if it does, it takes effect before the core
+executes the first access that starts after ``hresetn`` is released.
+
+The ``ID`` register keeps its value in ECO 1. Software that must know whether
+a part clears these counters can write ``LANE_LATE`` of a lane whose count is
+not 0 and read it back.
 
 Where requests meet
 -------------------
@@ -883,7 +897,7 @@ Where requests meet
      - the register reads that cycle's increment, 0 without one, and counts
        on from there
    * - the same, in reset (ECO 1)
-     - a clearing write while ``rst_n`` is asserted or within the two ``hclk``
-       edges after its release
+     - a clearing write while ``rst_n`` is asserted (and ``hresetn`` is
+       not), or within the two ``hclk`` edges after its release
      - the write gets ERROR and changes nothing; the counters read 0 after
        the reset
