@@ -434,3 +434,64 @@ and their outputs free, that they are fixed and ``dont_touch``, that they
 are 0.7% to 1.5% of the other cells, and that every cell of every unit has
 a cluster within 250 um (Manhattan distance); the counts and places of the
 release are in the integration notes.
+
+ECO 1
+-----
+
+ECO 1 makes ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` clear on a
+write (interface document, Clearing the status counters). It is built on
+release 1.3's final database, whose RTL, scripts and constraints stay as they
+are. The RTL change is ``eco/eco1_clear_counters.patch``, which make applies
+to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``, and the patched
+copy is synthesized as the reference for equivalence. All 128 changed
+register bits already count in ``clk_core``, and the write reaches that
+domain through the existing bridge, so the ECO adds no flop and no crossing.
+
+No tool computes a functional patch, so ``flow/eco1_patch.tcl`` writes it by
+hand at the counters' inputs, finding every register by its RTL name. A
+gate between each counter bit's present next-state net and its D pin keeps
+the old value without a clear, and gives 0, or the clearing cycle's
+increment for the low bits, with one. The decode reads the bridge's
+registered address, its ``write`` flag and the ``EXECUTE`` state bit, as the
+RTL's write strobe does. The changed registers' fan-in cones were not
+copied in, because the adders and saturation logic behind them stay as they
+are and only their result is overridden. The spare cells were not used: a
+cluster holds 10 gates and the patch needs 179 cells around the CSR,
+and the spares stay for a fix after tape-out, when only metal can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Purpose
+   * - Address decode
+     - 18
+     - the global page and its two words, the lane pages and each lane's
+       word
+   * - Taps
+     - 4
+     - buffers on ``addr[4]``, ``addr[5]``, ``addr[7]`` and ``llr_drop_add``,
+       whose new loads would pass the fanout limit of 8
+   * - Counter gates
+     - 139
+     - one for each bit (``sg13g2_nor2b_1`` or, where the increment enters,
+       ``sg13g2_mux2_1``), a second for ``LLR_DROPPED``'s 10 low bits, and
+       the AND of the clear with ``llr_drop_add``
+   * - Clear buffers
+     - 18
+     - each clear net in groups of at most 8 nearby pins
+   * - Hold delay cells
+     - HOLD_N
+     - one ``sg13g2_dlygate4sd1_1`` on each endpoint that sign-off's
+       parasitics of release 1.3 read under the hold margin of 0.03 ns, the
+       LLR RAMs' write data pins among them
+   * - Antenna diodes
+     - DIODE_N
+     - added by the antenna repair of the new routes
+
+The new cells go into free sites with every start cell locked, so that no
+cell of release 1.3 moves, and only the nets that a new cell joins are
+routed again. The ECO's sign-off configuration (``signoff/carabid_pcr_eco1.toml``)
+holds the same limits, keeps ports, pins, pin order, outline, clock tree and
+placement of the start, and bounds the cells added at the sum in the table.

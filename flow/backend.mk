@@ -8,6 +8,8 @@ SIGNOFF_OUT := build/signoff/carabid_pcr
 CORNERS := slow fast
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
+# The final database's stem; an ECO supplies its own, as in FINAL=eco1_final
+FINAL ?= 6_final
 
 .PHONY: scan cts global-route route finish layout eco backend-checks backend-cases signoff power-sources port-table \
   spare-table
@@ -64,45 +66,46 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_eco1.odb
 
 # Own checks on the final layout. The parasitics are sign-off's extraction,
 # so they run after it; every check runs, and any failure fails the target.
-backend-checks: $(BUILD)/6_final.gds
+backend-checks: $(BUILD)/$(FINAL).gds
 	@status=0; \
 	for corner in $(CORNERS); do \
 	  spef=$(SIGNOFF_OUT)/parasitics/$$([ $$corner = slow ] && echo $(SIGNOFF_CORNER_slow) || echo $(SIGNOFF_CORNER_fast)).spef; \
 	  for check in clock_tree gray_buses; do \
-	    CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$$spef CHECK_REPORT=$(REPORTS)/$${check}_$$corner.txt \
+	    CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_SPEF=$$spef CHECK_REPORT=$(REPORTS)/$${check}_$$corner.txt \
 	      $(BACKEND_OPENROAD) scripts/check_$$check.tcl > $(LOGS)/check_$${check}_$$corner.log 2>&1 || status=1; \
 	    grep -E "^check_$$check:|Error" $(LOGS)/check_$${check}_$$corner.log; \
 	  done; \
 	done; \
-	klayout -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/6_final.gds || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift || status=1; \
+	klayout -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/$(FINAL).gds || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/$(FINAL).v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift || status=1; \
 	exit $$status
 
 # Each bad case must make its check fail
-backend-cases: $(BUILD)/6_final.gds
+backend-cases: $(BUILD)/$(FINAL).gds
 	@fails() { if "$$@" > $(LOGS)/case.log 2>&1; then echo "case passed a bad input: $$*"; exit 1; fi; \
 	  grep -m2 -E "FAIL" $(LOGS)/case.log; }; \
-	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/clock_tree_lane_limit.tcl \
+	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_CASE=tests/cases/clock_tree_lane_limit.tcl \
 	  $(BACKEND_OPENROAD) scripts/check_clock_tree.tcl; \
-	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/missing.spef \
+	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_SPEF=$(BUILD)/missing.spef \
 	  $(BACKEND_OPENROAD) scripts/check_clock_tree.tcl; \
-	fails env CHECK_CORNER=fast CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_spread_limit.tcl \
+	fails env CHECK_CORNER=fast CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_CASE=tests/cases/gray_bus_spread_limit.tcl \
 	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
-	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_renamed.tcl \
+	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_CASE=tests/cases/gray_bus_renamed.tcl \
 	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
 	grep -q "not found" $(LOGS)/case.log || { echo "case gray_bus_renamed failed for another reason"; exit 1; }; \
-	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_missing_spef.tcl \
+	fails env CHECK_CORNER=slow CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_CASE=tests/cases/gray_bus_missing_spef.tcl \
 	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
-	fails env CHECK_CORNER=fast CHECK_DB=$(BUILD)/6_final.odb CHECK_CASE=tests/cases/gray_bus_unconstrained.tcl \
+	fails env CHECK_CORNER=fast CHECK_DB=$(BUILD)/$(FINAL).odb CHECK_CASE=tests/cases/gray_bus_unconstrained.tcl \
 	  $(BACKEND_OPENROAD) scripts/check_gray_buses.tcl; \
-	fails klayout -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/6_final.gds -rd case=tests/cases/gds_topmetal2_straps.py; \
-	$(PYTHON) tests/cases/scan_cut_chain.py $(BUILD)/6_final.v $(BUILD)/scan_cut_chain.v; \
+	fails klayout -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/$(FINAL).gds -rd case=tests/cases/gds_topmetal2_straps.py; \
+	$(PYTHON) tests/cases/scan_cut_chain.py $(BUILD)/$(FINAL).v $(BUILD)/scan_cut_chain.v; \
 	fails $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_cut_chain.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_cut_chain; \
 	echo "backend-cases: every check failed its bad case"
 
 # Sign-off from a clean build: every stage to GDS, sign-off in both modes
-# at both corners, each own check on its own so that one failure hides no
-# other, then the hand-off views
+# at both corners, the ECOs on the released layout with their own sign-off,
+# each own check on its own so that one failure hides no other, then the
+# hand-off views
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # KEEP_BUILD=1 keeps the build folder, so that only the stages whose inputs
 # changed run again.
@@ -113,7 +116,7 @@ signoff:
 	$(MAKE) --no-print-directory layout
 	@status=0; \
 	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in backend-checks backend-cases check-floorplan views views-cases; do \
+	for check in signoff-eco1 backend-checks backend-cases check-floorplan views views-cases; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -136,3 +139,4 @@ power-sources: $(BUILD)/6_final.odb
 	  $(BACKEND_OPENROAD) scripts/power_sources.tcl 2>&1 | grep -E "^power_sources:|ERROR"
 
 -include flow/views.mk
+-include flow/eco1.mk

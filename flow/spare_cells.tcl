@@ -1,17 +1,4 @@
-# Spare cells, so that a fix after tape-out can be made in metal alone
-#
-# After global placement, a cluster of spare gates goes at the center of
-# each tile of the core, the tiles as many as keep them within spare_pitch
-# on a side, each cluster in two abutting rows of cells.
-# Each cluster holds the gates of spare_logic, whose inputs are tied to the
-# cluster's tie cells (spare_ties, at most spare_tie_fanout inputs on each,
-# within the constraints' fanout limit), and whose outputs are left free.
-# The cells and tie nets are dont_touch, and the cells are fixed, so that
-# repair, legalization and the ECO leave them as they are. A grid point
-# whose cluster would cover no rows (an SRAM and its halo, the notch) or a
-# cell that the placement plan has fixed is moved to the nearest free spot
-# within half a pitch, searched in steps of two sites and one row, or left
-# out. No flop is spare: the clock tree builder stops on a dont_touch flop.
+# Spare cells
 
 proc spare_row_spans {} {
   # Rows by their lower edge: a list of x spans and orientations for each

@@ -1,7 +1,5 @@
 # Hand-off views
 
-# The final database's stem; an ECO stage supplies its own, as in FINAL=7_final
-FINAL ?= 6_final
 VIEWS := $(BUILD)/views
 VIEW := $(VIEWS)/carabid_pcr
 VIEWS_CASES := $(BUILD)/views_cases

@@ -44,6 +44,9 @@ step_fails() {
 # Sign-off groups that need only the sources
 step function signoff run signoff/carabid_pcr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$threads"
 
+# ECO 1: its patched sources against the lock and the bench
+step eco1 bash -c "make --no-print-directory eco1-source && signoff run signoff/carabid_pcr_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j $threads"
+
 # Four-state check of the control outputs, and its bad case
 step xcheck tests/xcheck/run.sh
 step_fails xcheck-case tests/xcheck/run.sh tests/cases/xcheck_undriven.v
