@@ -482,12 +482,12 @@ and the spares stay for a fix after tape-out, when only metal can change.
      - 18
      - each clear net in groups of at most 8 nearby pins
    * - Hold delay cells
-     - HOLD_N
+     - 6
      - one ``sg13g2_dlygate4sd1_1`` on each endpoint that sign-off's
        parasitics of release 1.3 read under the hold margin of 0.03 ns, the
        LLR RAMs' write data pins among them
    * - Antenna diodes
-     - DIODE_N
+     - 13
      - added by the antenna repair of the new routes
 
 The new cells go into free sites with every start cell locked, so that no

@@ -14,7 +14,7 @@ RELEASE_COMMIT := 08805c1
 .PHONY: eco1-source eco1-synth eco1 eco1-layout eco1-checks eco1-views signoff-eco1
 
 eco1-source: $(ECO1)/design.json
-eco1-synth: $(ECO1)/1_synth.v
+eco1-synth: $(ECO1)/synth/1_synth.v
 eco1: $(ECO1)/eco1_final.odb
 eco1-layout: $(ECO1)/eco1_final.gds
 
@@ -36,10 +36,11 @@ $(ECO1)/design.json: $(ECO1)/source.hash
 	  $(ECO1_SOURCE)/design.json $(ECO1_SOURCE) $@
 	@echo "eco1: patched sources in $(ECO1_SOURCE), described by $@"
 
-# Synthesize the patched sources with the released script, for equivalence
-$(ECO1)/1_synth.v: $(ECO1)/design.json flow/synth.tcl flow/settings.tcl scripts/cell_count.tcl
-	@mkdir -p $(ECO1_LOGS)
-	FLOW_BUILD=$(ECO1) RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" \
+# Synthesize the patched sources with the released script, for equivalence,
+# in a folder of its own, apart from the stage names of the released flow
+$(ECO1)/synth/1_synth.v: $(ECO1)/design.json flow/synth.tcl flow/settings.tcl scripts/cell_count.tcl
+	@mkdir -p $(ECO1_LOGS) $(ECO1)/synth
+	FLOW_BUILD=$(ECO1)/synth RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" \
 	  yosys -c flow/synth.tcl > $(ECO1_LOGS)/1_synth.log 2>&1 || { tail -30 $(ECO1_LOGS)/1_synth.log; exit 1; }
 	@grep "^cell_count:" $(ECO1_LOGS)/1_synth.log
 
@@ -47,7 +48,7 @@ $(ECO1)/1_synth.v: $(ECO1)/design.json flow/synth.tcl flow/settings.tcl scripts/
 # placed and routed around every start cell
 $(ECO1)/patch.hash: FORCE
 	@mkdir -p $(ECO1)
-	$(call hash_inputs,flow/eco1_patch.tcl flow/settings.tcl scripts/report_slack.tcl flow/repair.sdc)
+	$(call hash_inputs,flow/eco1_patch.tcl flow/eco1_steps.tcl flow/settings.tcl scripts/report_slack.tcl flow/repair.sdc)
 
 $(ECO1)/eco1_3_route.odb: $(ECO1_START) $(ECO1)/patch.hash
 	@test -f $(ECO1_PARASITICS)/$(SIGNOFF_CORNER_slow).spef -a -f $(ECO1_PARASITICS)/$(SIGNOFF_CORNER_fast).spef || \
@@ -62,7 +63,7 @@ $(ECO1)/eco1_3_route.odb: $(ECO1_START) $(ECO1)/patch.hash
 # Repair what the routed patch misses, on its own extraction
 $(ECO1)/repair.hash: FORCE
 	@mkdir -p $(ECO1)
-	$(call hash_inputs,flow/eco1_repair.tcl flow/eco_extract.tcl scripts/scale_spef.py)
+	$(call hash_inputs,flow/eco1_repair.tcl flow/eco1_steps.tcl flow/eco_extract.tcl scripts/scale_spef.py)
 
 $(ECO1)/eco1_4_repair.odb: $(ECO1)/eco1_3_route.odb $(ECO1)/repair.hash
 	ECO_IN=eco1_3_route ECO_OUT=eco1_4_repair $(ECO1_OPENROAD) flow/eco_extract.tcl 2>&1 \

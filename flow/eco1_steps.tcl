@@ -31,15 +31,20 @@ proc insert_hold_delays {file stage} {
       puts "$stage: hold at $pin reads [format %.4f $slack] ns and setup has no room ([format %.3f $setup] ns)"
       continue
     }
-    set name eco1_hold_$::hold_count
+    set name eco1_hold${::hold_count}_
     incr ::hold_count
     set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell $::hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
       -location [list $x $y]
-    lappend added [[ord::get_db_block] findInst $name]
-    puts $out [format "%-60s hold %7.4f setup %7.3f %s" $pin $slack $setup $name]
+
+    # The tool appends a number to the name, so take the cell from the pin
+    foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    lappend added $inst
+    puts $out [format "%-60s hold %7.4f setup %7.3f %s" $pin $slack $setup [$inst getName]]
   }
   close $out
   puts "$stage: [llength $added] hold delay cells"

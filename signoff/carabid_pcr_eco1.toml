@@ -4,7 +4,7 @@ name = "carabid_pcr_eco1"
 design = "build/eco1/design.json"
 
 [files]
-synth = "build/eco1/1_synth.v"
+synth = "build/eco1/synth/1_synth.v"
 odb = "build/eco1/eco1_final.odb"
 gds = "build/eco1/eco1_final.gds"
 
@@ -12,14 +12,19 @@ gds = "build/eco1/eco1_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "filler cells are taken out before the patch and the rows are filled again around the new cells"
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# The patch's 179 cells (18 decode, 4 taps, 139 counter gates, 18 clear
+# buffers), 6 hold delay cells on the LLR RAMs' write data pins and 13
+# antenna diodes of the new routes
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 198
 
 [[goal]]
 figure = "cells_removed"
