@@ -95,9 +95,13 @@ ECO1_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNO
 
 eco1-checks: $(ECO1)/eco1_final.gds $(ECO1_REPORTS)/scan_chains.txt
 	@status=0; \
+	ECO_SPEF_SLOW=$(ECO1_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+	  ECO_SPEF_FAST=$(ECO1_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_fast).spef \
+	  $(ECO1_OPENROAD) flow/eco1_hold_report.tcl > $(ECO1_LOGS)/eco1_hold_report.log 2>&1 || status=1; \
+	grep -E "^eco1_hold_report:|Error" $(ECO1_LOGS)/eco1_hold_report.log; \
 	$(ECO1_MAKE) backend-checks || status=1; \
 	$(ECO1_MAKE) backend-cases || status=1; \
-	CHECK_DB=$(ECO1)/eco1_final.odb $(OPENROAD) -python scripts/check_floorplan.py 2>&1 \
+	CHECK_DB=$(ECO1)/eco1_final.odb $(BACKEND_OPENROAD) -python scripts/check_floorplan.py 2>&1 \
 	  | tee $(ECO1_LOGS)/check_floorplan.log | grep -E "^check_floorplan:"; \
 	grep -q "^check_floorplan: PASS" $(ECO1_LOGS)/check_floorplan.log || status=1; \
 	exit $$status

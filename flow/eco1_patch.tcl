@@ -60,8 +60,9 @@ proc add_cell {master name x y connections} {
   return $inst
 }
 
+# Nets take a suffix, since a netlist cannot give a net and a cell one name
 proc add_net {name} {
-  return [odb::dbNet_create $::block eco1_$name]
+  return [odb::dbNet_create $::block eco1_${name}_net]
 }
 
 proc center {inst} {
@@ -292,9 +293,9 @@ dict for {clear sinks} $clear_sinks {
       incr sum_y $sy
     }
     set count [llength $group]
-    set name [$clear getName]_$group_index
-    set branch [odb::dbNet_create $block ${name}_branch]
-    add_cell sg13g2_buf_2 [string range $name 5 end]_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+    set name [string range [$clear getName] 5 end-4]_$group_index
+    set branch [add_net ${name}_branch]
+    add_cell sg13g2_buf_2 ${name}_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
       [list A $clear X $branch]
     foreach sink $group { $sink connect $branch }
     incr group_index

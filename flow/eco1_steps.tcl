@@ -36,7 +36,7 @@ proc insert_hold_delays {file stage} {
     set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -buffer_cell $::hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
+    insert_buffer -buffer_cell $::hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}net_ \
       -location [list $x $y]
 
     # The tool appends a number to the name, so take the cell from the pin
