@@ -103,9 +103,10 @@ backend-cases: $(BUILD)/$(FINAL).gds
 	echo "backend-cases: every check failed its bad case"
 
 # Sign-off from a clean build: every stage to GDS, sign-off in both modes
-# at both corners, the ECOs on the released layout with their own sign-off,
-# each own check on its own so that one failure hides no other, then the
-# hand-off views
+# at both corners, each own check on its own so that one failure hides no
+# other, then the hand-off views. The ECO on the released layout, with its
+# own sign-off, checks and views, starts once sign-off has extracted the
+# released layout, runs beside the rest, and prints its log at the end.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # KEEP_BUILD=1 keeps the build folder, so that only the stages whose inputs
 # changed run again.
@@ -115,10 +116,18 @@ signoff:
 	$(if $(KEEP_BUILD),,rm -rf $(BUILD))
 	$(MAKE) --no-print-directory layout
 	@status=0; \
-	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in signoff-eco1 backend-checks backend-cases check-floorplan views views-cases; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 & release=$$!; \
+	until grep -qE "^[A-Z/]+ +parasitics" $(LOGS)/signoff.log 2>/dev/null || ! kill -0 $$release 2>/dev/null; do \
+	  sleep 10; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco1 > $(LOGS)/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	cat $(LOGS)/signoff.log; \
+	for check in backend-checks backend-cases check-floorplan views views-cases; do \
+	  $(MAKE) --no-print-directory ECO1_VIEWS= $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	wait $$eco || { echo "signoff: signoff-eco1 FAILED"; status=1; }; \
+	cat $(LOGS)/signoff_eco1.log; \
 	exit $$status
 
 # Pin positions for the integration notes, from the final layout

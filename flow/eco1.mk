@@ -109,19 +109,24 @@ eco1-checks: $(ECO1)/eco1_final.gds $(ECO1_REPORTS)/scan_chains.txt
 eco1-views: $(ECO1)/eco1_final.gds $(ECO1_REPORTS)/scan_chains.txt
 	$(ECO1_MAKE) views views-cases
 
-# The released layout's views come with the ECO's
-ifeq ($(BUILD),build/flow)
+# The released layout's views come with the ECO's, unless the caller
+# builds those itself
+ECO1_VIEWS ?= 1
+ifeq ($(BUILD)$(ECO1_VIEWS),build/flow1)
 views: eco1-views
 endif
 
 # Sign-off of the ECO on the released layout: its own configuration, then
 # every own check and view on its final database. The sub-make reads the
 # released database as a finished input, so that it never rebuilds it.
+# ECO1_CPUS gives the ECO its own cores when it runs beside other work.
+ECO1_CPUS ?= $(CPUS)
 signoff-eco1:
-	$(MAKE) --no-print-directory BUILD=$(ECO1) eco1-synth eco1-layout
+	$(MAKE) --no-print-directory BUILD=$(ECO1) CPUS=$(ECO1_CPUS) eco1-synth eco1-layout
 	@status=0; \
-	signoff run signoff/carabid_pcr_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(ECO1_CPUS),taskset -c $(ECO1_CPUS)) signoff run signoff/carabid_pcr_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	for check in eco1-checks eco1-views; do \
-	  $(MAKE) --no-print-directory BUILD=$(ECO1) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory BUILD=$(ECO1) CPUS=$(ECO1_CPUS) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -12,8 +12,6 @@ gds = "build/eco1/eco1_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out before the patch and the rows are filled again around the new cells"
 
 [[goal]]
 figure = "cells_moved"
