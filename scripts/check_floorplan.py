@@ -81,11 +81,14 @@ core_points = [(point.getX(), point.getY()) for point in block.getCoreAreaPolygo
 core_area = polygon_area(core_points) / (dbu * dbu)
 cell_area = 0.0
 macro_area = 0.0
+filled = False
 for inst in block.getInsts():
     master = inst.getMaster()
     area = master.getWidth() * master.getHeight() / (dbu * dbu)
     if master.isBlock():
         macro_area += area
+    elif re.match(r"^sg13g2_fill_", master.getName()):
+        filled = True
     else:
         cell_area += area
 utilization = (cell_area + macro_area) / core_area
@@ -94,8 +97,12 @@ note(f"core L {core_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area
 start = float(settings["target_utilization"])
 if start != 0.53:
     fail(f"starting utilization in the flow is {start}, not 0.53")
-# Placement repair adds buffers, so the placed figure may rise a few points
-if utilization < start - 0.01 or utilization > start + 0.07:
+# Placement repair adds buffers, so the placed figure may rise a few points.
+# The clock trees, repair and fill add more after that, so a finished layout's
+# figure is only reported: the starting utilization is judged when placed.
+if filled:
+    note("the layout is filled, so its utilization is reported and not judged")
+elif utilization < start - 0.01 or utilization > start + 0.07:
     fail(f"utilization {100 * utilization:.1f}% is outside {100 * (start - 0.01):.0f}% to {100 * (start + 0.07):.0f}%")
 
 # Macros: orientation, pins facing the channel, channel height, halo
