@@ -494,4 +494,6 @@ The new cells go into free sites with every start cell locked, so that no
 cell of release 1.3 moves, and only the nets that a new cell joins are
 routed again. The ECO's sign-off configuration (``signoff/carabid_pcr_eco1.toml``)
 holds the same limits, keeps ports, pins, pin order, outline, clock tree and
-placement of the start, and bounds the cells added at the sum in the table.
+placement of the start, and bounds the cells added at 185, the sum in the
+table without the antenna diodes, which sign-off leaves out of its count as
+it does fill.

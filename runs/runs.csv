@@ -37,3 +37,5 @@ signoff_fourteenth,make signoff (GDS),0.112,0,0.002,0,0,1165369,"commit a9e7054 
 signoff_fifteenth_attempt,global route (stopped),-1.009,-7.843,n/a,0,n/a,n/a,"commit 5a8733d on 7 threads from an empty build folder: grid halo 8 um and 663 spare cells; stopped before detailed routing by the fixed -1.0 ns floor, on the LLR buffer count-to-held path that the fourteenth run read at -0.974 ns there and -0.072 ns once routed"
 signoff_fifteenth,make signoff (GDS),0.044,0,0.0004,0,0,1171397,"commit d74894d on 7 threads from an empty build folder, 130 min, --record: SIGNOFF PASS, 28 checks; record written (runs/signoff.csv, commit 08805c1); IR VDD 0.146% (2.99% before), VSS 0.130%; 663 spare cells in 51 clusters; own checks, bad cases and views pass"
 signoff_sixteenth,make signoff --release (GDS),0.044,0,0.0004,0,0,1171397,"commit 08805c1 (release 1.3) on 7 threads from an empty build folder beside the locked limits, 120 min: SIGNOFF PASS under --release, 30 checks with lock and record (20 of 20) compared; 6_route and 6_final the same as the fifteenth run's (scripts/same_layout.py); own checks, bad cases and views pass"
+signoff_seventeenth,make signoff (GDS),0.044,0,0.0004,0,0,1171397,"commit 3da80fb (release 1.3's flow) on 7 threads from an empty build folder, 167 min: SIGNOFF PASS, 30 checks, record 20 of 20; own checks, bad cases and views pass; digests of 6_route and 6_final in runs/signoff_seventeenth.rst; the start of ECO 1"
+eco1_first,ECO 1 (GDS),0.044,0,0.031,n/a,0,n/a,"ECO 1 on the seventeenth run's layout: delay cells named by the tool, a net and a cell of one name (sign-off's netlist reader stopped), a [frozen] exception that matched nothing; 198 cells added, none moved; setup and hold from the ECO's own extraction"

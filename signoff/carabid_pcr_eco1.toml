@@ -18,11 +18,11 @@ figure = "cells_moved"
 max = 0
 
 # The patch's 179 cells (18 decode, 4 taps, 139 counter gates, 18 clear
-# buffers), 6 hold delay cells on the LLR RAMs' write data pins and 13
-# antenna diodes of the new routes
+# buffers) and 6 hold delay cells on the LLR RAMs' write data pins. The
+# count leaves out antenna diodes, as it does fill.
 [[goal]]
 figure = "cells_added"
-max = 198
+max = 185
 
 [[goal]]
 figure = "cells_removed"
