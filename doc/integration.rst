@@ -10,14 +10,15 @@ clock it, reset it, time its ports and test it. What the ports and
 registers do is in the interface document, and how the block is built is in
 the plan.
 
-The block is signed off (SIGNOFF PASS) in its fifteenth sign-off run,
-commit ``d74894d``, built from an empty build folder, which wrote the record
-that release runs compare with; release 1.3 (commit ``08805c1``) adds only
-that record, and its release run, the sixteenth, passed sign-off's release
-bars with the same layout. Release 1.3 changes the
-power grid beside the SRAMs and adds spare cells against release 1.2 (the
-tenth to fourteenth runs' layout). Every figure names the run that made it,
-each recorded in the run records. The open items are listed at the end.
+Release 1.4 is release 1.3's layout with ECO 1, which makes three status
+counters clear on a write; take its views (ECO 1, below). Release 1.3 is
+signed off (SIGNOFF PASS) in its fifteenth sign-off run, commit
+``d74894d``, built from an empty build folder, which wrote the record that
+release runs compare with, and under the release bars in the sixteenth
+(commit ``08805c1``); the seventeenth run rebuilt it from a clean checkout
+with the same figures. ECO 1 is signed off in the eighteenth run. Every
+figure names the run that made it, each recorded in the run records. The
+open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -404,6 +405,29 @@ and compares it with the database, traces the chains from each
 top with one block. ``make views-cases`` shows each check failing on a bad
 input.
 
+ECO 1
+-----
+
+Release 1.4 is release 1.3's layout with ECO 1. Take its views: they are the
+same kind of files as release 1.3's, built from the ECO's final database into
+``build/eco1/views/``, and each text view names in its first lines the commit
+and ``ECO carabid_pcr_eco1 on release 1.3, commit 08805c1``.
+
+For software, ``LLR_DROPPED``, ``FOLD_DROPPED`` and each lane's
+``LANE_LATE`` are now cleared by a word write with any data (access WC in the
+register map). To measure a rate, clear the register, wait, and read it. The
+interface document's section on clearing the status counters gives the
+clearing cycle and what an event in it counts, and its table of requests
+that meet gives the cases of saturation and reset. ``ID`` is unchanged, so to
+tell the two releases apart, write ``LANE_LATE`` of a lane whose count is not
+0 and read it back. Every other register behaves as before.
+
+For the chip, nothing at the boundary changes: ports, pins, outline, clock
+trees, power grid and every cell of release 1.3 keep their places. The ECO
+adds 198 cells in free sites and reroutes the nets that they join. Port
+timing, the views' timing and the figures on this page are those of the ECO's
+sign-off run where the ECO changed them, as listed in the README.
+
 Spare cells
 -----------
 
@@ -429,8 +453,11 @@ Open items
 
 The fifteenth sign-off run (commit ``d74894d``) passed every check of
 sign-off and every own check of the project from an empty build folder.
-Hold passes with little margin: +0.0004 ns at the fast corner, on the LLR
-RAMs' write data pins, whose hold time at that corner is 0.353 ns.
+In release 1.3, hold passes with little margin: +0.0004 ns at the fast
+corner, on the LLR RAMs' write data pins, whose hold time at that corner is
+0.353 ns. Release 1.4 puts a delay cell on each of the six pins that read
+under 0.03 ns, which then read +0.101 to +0.124 ns (eighteenth run's
+parasitics).
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No

@@ -17,61 +17,76 @@ RAMs in the east column and the notch in the northwest.
 
 ## Status
 
-**SIGNOFF PASS under `--release`** in the sixteenth sign-off run
-(`runs/signoff_sixteenth.rst`): `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of release 1.3, commit `08805c1`, with all 30 checks of
-`signoff run signoff/carabid_pcr.toml` passed in modes `func` and `shift` at
-every corner, within the frozen outline, the lock and the record (against
-`runs/signoff.csv`) among them. Every own check passed at both corners, each
-bad case failed its check, and the hand-off views passed their checks. The
-pending list `signoff/pending` is empty. The fifteenth run
-(`runs/signoff_fifteenth.rst`, commit `d74894d`) wrote that record from an
-empty build folder with the same result, and `scripts/same_layout.py` found
-the two runs' routed and final databases the same, so the figures below
-hold for both.
+**Release 1.4** is release 1.3's layout with ECO 1, which lets software
+clear `LLR_DROPPED`, `FOLD_DROPPED` and each lane's `LANE_LATE` by a write
+(`doc/interface.rst`, Clearing the status counters). The ECO is a script on
+release 1.3's final database (`flow/eco1_patch.tcl`), with its RTL and
+testbench change as a patch (`eco/eco1_clear_counters.patch`) and its own
+sign-off configuration, `signoff/carabid_pcr_eco1.toml`, which holds the same
+locked limits and a `[frozen]` table. `make signoff` rebuilds release 1.3's
+layout, signs it off as `carabid_pcr`, then builds ECO 1 on it and signs
+that off as `carabid_pcr_eco1`.
 
-Against release 1.2 (fourteenth run), release 1.3 changes the power grid beside the
-SRAMs, where one rail along each SRAM's edge had lost its via stacks over
-the SRAM's width (`VDD` dropped 2.99%, now 0.146%), and adds 663 spare
-cells in 51 clusters. The RTL's logic is unchanged; five assertions now wait
-for their reset.
+Both configurations have passed sign-off, each in a run of its own. The run
+that is to show them together, `make signoff THREADS=7 CPUS=0-6
+ECO1_CPUS=7-13 SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`c134fec` (the nineteenth), had not ended when this README was written, so
+neither configuration has yet passed the release bars in it, and release
+1.4 is not yet signed off under `--release`.
 
-| Target (specification) | Bound | Measured | Run |
+| Configuration | Layout | Verdict | Run, commit |
 |---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | fifteenth run, bench `workload` |
-| Setup, func, slow corner | slack not negative | +0.044 ns | fifteenth run |
-| Hold, func and shift, slow and fast | slack not negative | +0.0004 ns worst (fast) | fifteenth run |
-| Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | `clk_core` 0.392 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | fifteenth run, own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.249 ns | fifteenth run, own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | fifteenth run, own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | fifteenth run, Gray bus report |
-| Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | floorplan stage |
-| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | fifteenth run, sign-off `goals` |
-| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW, fed every 100 um | fifteenth run, `scripts/ir_report.py` |
-| Rail feeds | no rail fed from its ends alone | widest gap between feeds 75.6 um, longest end 73.9 um | fifteenth run, floorplan check |
-| DRC and LVS | no marker | pass | fifteenth run |
-| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties; 663 spare cells added in the layout | fifteenth run, sign-off `size` check, floorplan check |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | fifteenth run |
-| Coverage | 90% lines and branches | 98.4% and 96.7% | fifteenth run |
-| TopMetal2 | nothing of the block | 0 shapes | fifteenth run, own TopMetal2 check |
-| Scan shift | every chain | 8 chains pass | fifteenth run, own scan shift simulation |
+| `carabid_pcr` | release 1.3, `build/flow/6_final` | SIGNOFF PASS, record 20 of 20 | seventeenth run, `3da80fb` (release 1.3's flow); under `--release`: sixteenth run, `08805c1` |
+| `carabid_pcr_eco1` | release 1.4, `build/eco1/eco1_final` | SIGNOFF PASS, 30 checks | eighteenth run, `44074f7`, which wrote its record (`c134fec`) |
 
-Figures come from the runs named, each listed in `runs/runs.csv` with a
-record in `runs/`. Hold (+0.0004 ns) passes with little margin.
+ECO 1 places its cells in free sites and moves none. Sign-off's `frozen`
+check found no change to ports, pins, pin order, outline, clock tree or the
+placement of any start cell, and counted 185 cells added, 0 removed,
+resized or moved, and 466 nets rerouted; the configuration now bounds the
+cells added at those 185. 179 cells form the
+patch and 6 delay cells lift hold on the LLR RAMs' write data pins from
++0.0004 ns to at least +0.101 ns at the fast corner; 13 antenna diodes of
+the new routes, which sign-off leaves out of its count as it does fill,
+come on top. The
+plan derives the count (`doc/plan.rst`, ECO 1).
+
+| Target (specification) | Bound | Release 1.3 | Release 1.4 | Run |
+|---|---|---|---|---|
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | 26.668 Mb/s | seventeenth and eighteenth runs, bench `workload` |
+| Setup, func, slow corner | slack not negative | +0.044 ns | +0.044 ns | seventeenth and eighteenth runs |
+| Hold, func and shift, slow and fast | slack not negative | +0.0004 ns worst (fast) | +0.031 ns worst (fast) | seventeenth and eighteenth runs |
+| Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | the same | constraints, sign-off `sdc` check |
+| Skew, every domain | 0.6 ns | `clk_core` 0.392 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | `clk_core` 0.395 ns, the others the same | own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.249 ns | 2.252 ns | own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | the same | own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | the same | Gray bus report |
+| Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | unchanged (62.1% once finished, fill left out) | floorplan stage, floorplan check |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | the same, kept by `[frozen]` | sign-off `goals`, `frozen` |
+| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW | the same | `scripts/ir_report.py` |
+| Rail feeds | no rail fed from its ends alone | widest gap between feeds 75.6 um, longest end 73.9 um | the same | floorplan check |
+| DRC and LVS | no marker | pass | pass | sign-off |
+| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties; 663 spare cells added in the layout | 60,251 synthesized from the patched RTL; 198 cells added by the ECO | sign-off `size` check, `[frozen]` figures |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | 100% and 85% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 98.4% and 96.7% | 98.4% and 97.1% | sign-off `coverage` |
+| TopMetal2 | nothing of the block | 0 shapes | 0 shapes | own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | 8 chains pass | own scan shift simulation |
+
+Release 1.3's figures are the seventeenth run's, which equal the fifteenth
+run's record; release 1.4's are the eighteenth run's and the ECO's own
+checks on the same database. Each run is listed in `runs/runs.csv` with a
+record in `runs/`.
 
 ### Release
 
-Release 1.3 is commit `08805c1`: commit `d74894d`, signed off by the
-fifteenth run, with that run's record `runs/signoff.csv`. Its release run,
-`make signoff THREADS=7 SIGNOFF_FLAGS=--release` from a clean checkout of
-`08805c1`, is the sixteenth: SIGNOFF PASS, nothing open. The commit that
-carries this README differs from `08805c1` only in run records and
-documents, which the flow does not read.
-`make views` builds the hand-off views from the final database
-(`doc/integration.rst`, Hand-off views). Release 1.2 (commit `11ca740`,
-fourteenth run) and 1.1 (commit `e2a06d0`, tenth and twelfth runs) came
-before; release 1.0 (commit `cd1faa4`) was not signed off.
+Release 1.4 is to be commit `c134fec`, once the nineteenth run passes. Release 1.3 is commit `08805c1` (fifteenth
+and sixteenth runs), whose RTL, flow scripts and constraints release 1.4
+keeps: the ECO's changes are the patch, its own scripts and configuration,
+and shared parts of sign-off's configuration and the own checks, which the
+released layout does not read. `make views` builds the hand-off views of
+both layouts (`doc/integration.rst`, Hand-off views and ECO 1). Release 1.2
+(commit `11ca740`, fourteenth run) and 1.1 (commit `e2a06d0`, tenth and
+twelfth runs) came before; release 1.0 (commit `cd1faa4`) was not signed
+off.
 
 ### RTL freeze and later changes
 
@@ -99,6 +114,22 @@ The bench, coverage and mutants pass after them (fifteenth run).
 
 ### Closed
 
+- ECO 1 (release 1.4): the specification's section on clearing the status
+  counters, reviewed by one reviewer from the requirements and that section
+  (rows E1 to E8 of `doc/design_review.rst`); the patch of `csr`, the model
+  and the testbench, whose scenario `counter_clear` (in the run `regs`)
+  failed 47 checks on release 1.3's `csr` and passes on the patched one; a
+  hand-written gate patch at the counters' inputs, proved equal to the
+  patched RTL by sign-off's `equiv`; every own check on the ECO's final
+  database (clock trees and Gray buses at both corners, TopMetal2, scan
+  shift through 8 chains, the floorplan check with the spare cells and rail
+  feeds, the chain description) and its views, each headed with the ECO's
+  name and source commit. Mutants (30 of 30, 17 of 20 control) and
+  coverage (98.4% lines, 97.1% branches) pass on the patched design.
+- Hold on the LLR RAMs' write data pins: ECO 1 puts a delay cell on each of
+  the six endpoints that sign-off's parasitics read under the 0.03 ns margin
+  (+0.0004 to +0.0219 ns), which then read +0.101 to +0.124 ns at the fast
+  corner (`runs/eco1_first.rst`).
 - Specification (`doc/interface.rst`), plan with its derivations
   (`doc/plan.rst`), review table with three reviews (`doc/design_review.rst`)
   and integration notes for the chip team (`doc/integration.rst`).
@@ -156,30 +187,32 @@ The bench, coverage and mutants pass after them (fifteenth run).
 
 ### Open
 
-- Hold passes by +0.0004 ns at the fast corner (fifteenth run), on the
-  LLR RAMs' write data pins (macro hold time 0.353 ns). The ECO's second
-  round reads the path at +0.0007 ns on its own extraction, under its
-  repair margin of 0.03 ns, yet `repair_timing -hold` inserted one buffer
-  elsewhere and then reported every endpoint at +0.030 ns or more, so the
-  path kept its slack. The same session, with both corners loaded, also
-  reads +0.0007 ns before the repair, so the corners do not explain it; the
-  round's incremental global routing warned on this group of nets
-  (GRT-0304 on `u_llr_buffer.word[28]`), so the repair probably timed them
-  on global-route estimates after its own change (not confirmed). A
-  scripted repair of the endpoints that the extraction reads under the
-  margin (`insert_buffer` with a delay cell) was not tried.
-- The ECO's hold repair legalizes the layout by itself (it moved 181 cells
-  in the ninth run's first round). Since commit `055f4c0` the stage routes
-  their nets again; sign-off's routing and LVS checks confirm each run's
-  result.
-- Three mutants survive within the bars (thirteenth to fifteenth runs):
+- The nineteenth run (release bars for both configurations in one `make
+  signoff` from a clean checkout of `c134fec`) had not ended when this
+  README was written.
+- Release 1.3's layout was rebuilt in the seventeenth run with the fifteenth
+  run's figures and counts, but its database could not be compared with the
+  fifteenth or sixteenth run's, whose build folders were not kept
+  (`runs/signoff_seventeenth.rst` gives digests for later runs).
+- ECO 1 tests left out: no scenario sends a clearing write during
+  `hresetn` or lets `hresetn` abandon one (review rows E1 and E4), and no
+  run drops 512 LLR words in one cycle (E5). The specification gives no
+  delay from an event to its count, so the testbench allows 8 core cycles
+  (E8). None of sign-off's sampled mutants fell in the ECO's new lines of
+  `csr`; a `csr` whose clear wins over the clearing cycle's increment was
+  tried by hand and failed the patch's assertions.
+- Release 1.3's own ECO stage (`flow/eco.tcl`, frozen with the release)
+  still legalizes the layout by itself during hold repair, and its global
+  route estimate still reads the LLR buffer's count-to-held path about 1 ns
+  worse than the routed extraction. ECO 1 places around locked start cells
+  and judges timing on extracted parasitics only.
+- `flow/eco1_steps.tcl` repeats 16 lines of the released `flow/eco.tcl`
+  (rerouting and antenna rounds), which stays as it is with the release.
+- Three mutants survive within the bars (thirteenth to eighteenth runs):
   101 (a deskew compare whose only effect is a delay within the
   specification's 8-cycle bound), 103 (`hrdata` between transfers, which
   the specification leaves open) and 107 (no effect at a port found). The
   reasons are in `runs/signoff_thirteenth.rst`.
-- The global-route estimate reads the LLR buffer's count-to-held path about
-  1 ns worse than its routed extraction (-1.009 ns against +0.044 ns in the
-  fifteenth run), so the flow's floor before detailed routing is -1.5 ns.
 
 ## Test command
 
@@ -192,13 +225,19 @@ scan stitching with its checks: unconstrained endpoints and constraints that
 match nothing in both modes, legal macros, whole supply nets, `signoff run
 --early` on the placed database, and the floorplan check (outline, pins,
 layers, every rail's feeds, the spare cells, scan flops) with its bad cases.
-It prints `N passed, N failed`. `.ci/run` calls it.
+It also builds ECO 1's patched sources (`make eco1-source`) and runs `signoff
+run signoff/carabid_pcr_eco1.toml --only lock,design,bench` on them. It
+prints `N passed, N failed`. `.ci/run` calls it; a clean run from an empty
+home took 18.5 minutes on 8 cores.
 
 `make signoff` builds everything from a clean build folder, runs `signoff run
 signoff/carabid_pcr.toml`, then each own check on its own (clock trees, Gray
 buses at both corners, TopMetal2, scan shift through every chain, the
 floorplan check, each check's bad cases) and builds and checks the hand-off
-views.
+views. Once sign-off has extracted the released layout, it builds ECO 1 on
+it beside that work (`make signoff-eco1`), runs `signoff run
+signoff/carabid_pcr_eco1.toml`, the same own checks on the ECO's final
+database, the hold report of the delayed endpoints, and the ECO's views.
 
 ## Required tools
 
@@ -219,7 +258,8 @@ views.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of the release and of ECO 1, their shared settings, locked limits, pending list |
+| `eco/` | ECO 1's patch of the RTL, model and testbench |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 
@@ -233,7 +273,11 @@ views.
     make global-route # global route and its repair alone, to judge a change
     make route eco    # detailed routing, then the ECO on the extracted layout
     make layout       # finishing and GDS
-    make views        # hand-off views into build/flow/views
+    make views        # hand-off views into build/flow/views, and ECO 1's into
+                      # build/eco1/views (needs sign-off's parasitics of the release)
+    make eco1-source  # ECO 1's patched sources in build/eco1/source
+    make eco1-layout  # ECO 1 on the released database, to GDS in build/eco1
+    make signoff-eco1 # ECO 1 from the released layout: build, sign-off, own checks, views
     make signoff      # everything from a clean build, sign-off, own checks, views
                       # (KEEP_BUILD=1 keeps unchanged stages; SIGNOFF_FLAGS=--record
                       # writes runs/signoff.csv; SIGNOFF_FLAGS=--release judges
