@@ -227,8 +227,10 @@ match nothing in both modes, legal macros, whole supply nets, `signoff run
 layers, every rail's feeds, the spare cells, scan flops) with its bad cases.
 It also builds ECO 1's patched sources (`make eco1-source`) and runs `signoff
 run signoff/carabid_pcr_eco1.toml --only lock,design,bench` on them. It
-prints `N passed, N failed`. `.ci/run` calls it; a clean run from an empty
-home took 18.5 minutes on 8 cores.
+prints `N passed, N failed`. `.ci/run` calls it. Two clean runs from an empty
+home on 8 cores took 18.5 and 22.4 minutes, each while a layout run used the
+other 7 cores; the ECO's step took 1.5 minutes of that. It was not timed on
+an idle machine.
 
 `make signoff` builds everything from a clean build folder, runs `signoff run
 signoff/carabid_pcr.toml`, then each own check on its own (clock trees, Gray
