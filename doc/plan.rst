@@ -484,8 +484,8 @@ and the spares stay for a fix after tape-out, when only metal can change.
    * - Hold delay cells
      - 6
      - one ``sg13g2_dlygate4sd1_1`` on each endpoint that sign-off's
-       parasitics of release 1.3 read under the hold margin of 0.03 ns, the
-       LLR RAMs' write data pins among them
+       parasitics of release 1.3 read under the hold margin of 0.03 ns, all
+       six of them write data pins of the LLR RAMs
    * - Antenna diodes
      - 13
      - added by the antenna repair of the new routes
