@@ -16,7 +16,8 @@ signed off (SIGNOFF PASS) in its fifteenth sign-off run, commit
 ``d74894d``, built from an empty build folder, which wrote the record that
 release runs compare with, and under the release bars in the sixteenth
 (commit ``08805c1``); the seventeenth run rebuilt it from a clean checkout
-with the same figures. ECO 1 is signed off in the eighteenth run. Every
+with the same figures. ECO 1 is signed off in the eighteenth run, and both
+under the release bars in the nineteenth (commit ``c134fec``). Every
 figure names the run that made it, each recorded in the run records. The
 open items are listed at the end.
 

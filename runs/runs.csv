@@ -40,3 +40,4 @@ signoff_sixteenth,make signoff --release (GDS),0.044,0,0.0004,0,0,1171397,"commi
 signoff_seventeenth,make signoff (GDS),0.044,0,0.0004,0,0,1171397,"commit 3da80fb (release 1.3's flow) on 7 threads from an empty build folder, 167 min: SIGNOFF PASS, 30 checks, record 20 of 20; own checks, bad cases and views pass; digests of 6_route and 6_final in runs/signoff_seventeenth.rst; the start of ECO 1"
 eco1_first,ECO 1 (GDS),0.044,0,0.031,n/a,0,n/a,"ECO 1 on the seventeenth run's layout: delay cells named by the tool, a net and a cell of one name (sign-off's netlist reader stopped), a [frozen] exception that matched nothing; 198 cells added, none moved; setup and hold from the ECO's own extraction"
 signoff_eighteenth,signoff --record on ECO 1 (GDS),0.044,0,0.031,0,0,1173305,"ECO 1 at commit 44074f7 on the seventeenth run's layout, 39 min: SIGNOFF PASS, 30 checks, record written for carabid_pcr_eco1 (commit c134fec); frozen: 0 changes to ports, pins, pin order, outline, clock tree, placement; 185 cells added, 0 moved, removed or resized, 466 nets rerouted; own checks, bad cases and views pass"
+signoff_nineteenth,make signoff --release (GDS),0.044,0,0.031,0,0,1173305,"commit c134fec on 7 threads (ECO on cores 7-13) from an empty build folder, 187 min: SIGNOFF PASS under --release for carabid_pcr (30 checks, record 20 of 20; 6_route and 6_final the same as the seventeenth run's) and carabid_pcr_eco1 (31 checks, record 20 of 20, frozen 6 of 6; eco1_final the same as the eighteenth run's); own checks, bad cases and views pass on both; figures here are the ECO's"

@@ -27,17 +27,21 @@ locked limits and a `[frozen]` table. `make signoff` rebuilds release 1.3's
 layout, signs it off as `carabid_pcr`, then builds ECO 1 on it and signs
 that off as `carabid_pcr_eco1`.
 
-Both configurations have passed sign-off, each in a run of its own. The run
-that is to show them together, `make signoff THREADS=7 CPUS=0-6
-ECO1_CPUS=7-13 SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`c134fec` (the nineteenth), had not ended when this README was written, so
-neither configuration has yet passed the release bars in it, and release
-1.4 is not yet signed off under `--release`.
+**SIGNOFF PASS under `--release` for both configurations** in the
+nineteenth sign-off run (`runs/signoff_nineteenth.rst`): `make signoff
+THREADS=7 CPUS=0-6 ECO1_CPUS=7-13 SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `c134fec` rebuilt release 1.3's layout, the same
+database as the seventeenth run's by `scripts/same_layout.py`, and signed
+it off (30 checks, record 20 of 20), then built ECO 1 on it, the same
+database as the eighteenth run's, and signed that off (31 checks, record 20
+of 20, `frozen` 6 of 6). Every own check passed on both final databases,
+each bad case failed its check, and both layouts' views passed their
+checks. The pending list `signoff/pending` is empty.
 
 | Configuration | Layout | Verdict | Run, commit |
 |---|---|---|---|
-| `carabid_pcr` | release 1.3, `build/flow/6_final` | SIGNOFF PASS, record 20 of 20 | seventeenth run, `3da80fb` (release 1.3's flow); under `--release`: sixteenth run, `08805c1` |
-| `carabid_pcr_eco1` | release 1.4, `build/eco1/eco1_final` | SIGNOFF PASS, 30 checks | eighteenth run, `44074f7`, which wrote its record (`c134fec`) |
+| `carabid_pcr` | release 1.3, `build/flow/6_final` | SIGNOFF PASS under `--release`, record 20 of 20 | nineteenth run, `c134fec`; also the seventeenth (`3da80fb`) and sixteenth (`08805c1`) |
+| `carabid_pcr_eco1` | release 1.4, `build/eco1/eco1_final` | SIGNOFF PASS under `--release`, record 20 of 20 | nineteenth run, `c134fec`; its record from the eighteenth run (`44074f7`) |
 
 ECO 1 places its cells in free sites and moves none. Sign-off's `frozen`
 check found no change to ports, pins, pin order, outline, clock tree or the
@@ -71,18 +75,23 @@ plan derives the count (`doc/plan.rst`, ECO 1).
 | TopMetal2 | nothing of the block | 0 shapes | 0 shapes | own TopMetal2 check |
 | Scan shift | every chain | 8 chains pass | 8 chains pass | own scan shift simulation |
 
-Release 1.3's figures are the seventeenth run's, which equal the fifteenth
-run's record; release 1.4's are the eighteenth run's and the ECO's own
-checks on the same database. Each run is listed in `runs/runs.csv` with a
+Release 1.3's figures are the seventeenth and nineteenth runs', which equal
+the fifteenth run's record; release 1.4's are the eighteenth and nineteenth
+runs', on one database, with the ECO's own checks. Each run is listed in `runs/runs.csv` with a
 record in `runs/`.
 
 ### Release
 
-Release 1.4 is to be commit `c134fec`, once the nineteenth run passes. Release 1.3 is commit `08805c1` (fifteenth
-and sixteenth runs), whose RTL, flow scripts and constraints release 1.4
-keeps: the ECO's changes are the patch, its own scripts and configuration,
-and shared parts of sign-off's configuration and the own checks, which the
-released layout does not read. `make views` builds the hand-off views of
+Release 1.4 is commit `c134fec`, signed off under `--release` by the
+nineteenth run; the commits after it add only run records and documents.
+Release 1.3 is commit `08805c1` (fifteenth
+and sixteenth runs), whose RTL and constraints release 1.4 keeps. Its flow
+scripts differ from release 1.3's only in a comment (the header of
+`flow/spare_cells.tcl`) and in the make targets that name the final
+database and run the ECO; the rest of the change is the ECO's patch, its
+own scripts and configuration, sign-off settings shared by both
+configurations, and the own checks. The nineteenth run shows that the
+released database is rebuilt unchanged. `make views` builds the hand-off views of
 both layouts (`doc/integration.rst`, Hand-off views and ECO 1). Release 1.2
 (commit `11ca740`, fourteenth run) and 1.1 (commit `e2a06d0`, tenth and
 twelfth runs) came before; release 1.0 (commit `cd1faa4`) was not signed
@@ -187,13 +196,11 @@ The bench, coverage and mutants pass after them (fifteenth run).
 
 ### Open
 
-- The nineteenth run (release bars for both configurations in one `make
-  signoff` from a clean checkout of `c134fec`) had not ended when this
-  README was written.
-- Release 1.3's layout was rebuilt in the seventeenth run with the fifteenth
-  run's figures and counts, but its database could not be compared with the
-  fifteenth or sixteenth run's, whose build folders were not kept
-  (`runs/signoff_seventeenth.rst` gives digests for later runs).
+- Release 1.3's layout was rebuilt in the seventeenth and nineteenth runs
+  with the same database and the fifteenth run's figures and counts, but it
+  could not be compared with the fifteenth or sixteenth run's database,
+  whose build folders were not kept (`runs/signoff_seventeenth.rst` gives
+  digests for later runs).
 - ECO 1 tests left out: no scenario sends a clearing write during
   `hresetn` or lets `hresetn` abandon one (review rows E1 and E4), and no
   run drops 512 LLR words in one cycle (E5). The specification gives no
