@@ -12,8 +12,9 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 ![Routed layout](runs/routed.png)
 
 The picture is the routed layout of the fifteenth sign-off run
-(`runs/signoff_fifteenth.rst`): the fold banks in the southwest, the LLR
-RAMs in the east column and the notch in the northwest.
+(`runs/signoff_fifteenth.rst`), release 1.3: the fold banks in the
+southwest, the LLR RAMs in the east column and the notch in the northwest.
+Release 1.4 adds ECO 1's 198 cells to it in free sites.
 
 ## Status
 
