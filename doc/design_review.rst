@@ -16,7 +16,9 @@ are the review of ECO 1 (the specification's section on clearing the status
 counters, with its register map entries and rows of "Where requests meet"),
 worked through by one reviewer who had the requirements and that section;
 rows E7 and E8 came up while its testbench scenario was written from the
-same section.
+same section. Rows V1 to V4 are the review of ECO 2 (the version field of
+``ID``), worked through by one reviewer who had the requirements' part on the
+specification and the register map with its reset and ECO sections.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +215,9 @@ same section.
      - The specification now gives both: ERROR and no change while only
        ``rst_n`` is asserted, and every access ignored with OKAY while
        ``hresetn`` is asserted.
-     - ``counter_clear`` (run with ``regs``) for ``rst_n``; no scenario
-       sends a clearing write during ``hresetn``
+     - ``counter_clear`` (run with ``regs``) for ``rst_n``; from ECO 2,
+       ``counter_clear_reset`` (run with ``resets``) sends clearing writes
+       during ``hresetn`` alone and with ``rst_n``
    * - E2
      - Software reads ``LLR_DROPPED``, then clears it, with drops arriving:
        the drops between the read and the clear are in neither figure, so
@@ -240,7 +243,9 @@ same section.
      - It may or may not take effect, as for any register write that
        ``hresetn`` abandons, but if it does, it takes effect before the core
        executes the first access after the release.
-     - not tested: no scenario abandons a clearing write
+     - from ECO 2, ``counter_clear_reset`` (run with ``resets``): a
+       clearing write cut by ``hresetn`` in each of its cycles 0 to 13, and
+       the first access after the release
    * - E5
      - The first text gave an LLR drop increment of up to 1,023 words in one
        cycle, the width of the drop count port, while the buffer discards at
@@ -248,15 +253,18 @@ same section.
      - minor
      - The specification gives 1 to 512.
      - ``counter_clear`` (run with ``regs``) checks each read against the
-       model's drop counts; no run drops 512 words in one cycle
+       model's drop counts; from ECO 2, ``counter_clear_reset`` drops 512
+       words in one cycle from counts 0 and 512 and around a clear. No run
+       brings ``LLR_DROPPED`` near saturation, which would take about 8.4
+       million such drops.
    * - E6
      - Software cannot tell from ``ID`` whether a part clears the counters.
      - minor
-     - Not changed: the ``ID`` constant is folded into the read multiplexer,
-       so changing it would be a second patch outside the counters. The
-       specification gives a test by writing ``LANE_LATE`` of a lane with a
-       count that is not 0 and reading it back.
-     - none
+     - Not changed in ECO 1, since the ``ID`` constant is folded into the
+       read multiplexer and a change would need gates outside the counters.
+       ECO 2 gives the version field the value 2, in metal on spare cells.
+     - ``regs``, ``resets``, ``hreset_edge`` and ``test_mode`` check the
+       whole ``ID`` value; they fail on ECO 1's RTL
    * - E7
      - A clear that wins over the increment of its own cycle reads at the
        ports like a correct clear one cycle later, which the clearing window
@@ -276,3 +284,36 @@ same section.
        write to its late count, 4.5 to 6 to a fold arrival, and one cycle
        from a dropped LLR word to its count.
      - ``counter_clear`` (run with ``regs``)
+   * - V1
+     - The test for a part that clears, with a late event in the clearing
+       cycle: release 1.4 reads back 1 after the write, as release 1.3 can,
+       so the test could call a clearing part one that does not clear. With
+       every count at 0 it cannot run.
+     - moderate
+     - The specification now clears ``RX_CTRL.enable`` first, so that no
+       event is counted, gives the outcome of each part, and says that the
+       test cannot tell where every count is 0.
+     - specification text; in ``counter_clear_reset`` a completed clearing
+       write to a ``LANE_LATE`` with no event arriving reads 0
+   * - V2
+     - The first text said that the version field tells releases 1.3 and
+       1.4 apart, while its table gives both version 1.
+     - minor
+     - The text now says that version 2 marks a part that clears, and
+       version 1 may be either release.
+     - specification text
+   * - V3
+     - A read of ``ID`` during ``hresetn`` completes with OKAY, but the
+       specification did not give ``hrdata``, so software could take any
+       value for a version.
+     - moderate
+     - The specification now gives ``hrdata`` 0 for every access ignored
+       during ``hresetn``, as the AHB slave's reset holds it.
+     - none: no scenario reads during ``hresetn``
+   * - V4
+     - "A version of 2 or more" bound releases that are not described, and
+       software was not told to check the identifier.
+     - minor
+     - Software checks the identifier first, version 2 means a part that
+       clears, and a version that the table does not list is treated as 1.
+     - specification text

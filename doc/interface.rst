@@ -617,7 +617,7 @@ is reset as a unit: while either side is in reset, the read side is empty and
 the write side writes nothing. No port accepts a transfer while the logic
 behind it is in reset: ``llr_valid`` is 0 during ``rst_n``, lane words are
 ignored during the lane's reset, and AHB accesses are ignored during
-``hresetn`` (``hreadyout`` is 1, ``hresp`` OKAY). The SRAM contents are not
+``hresetn`` (``hreadyout`` is 1, ``hresp`` OKAY, ``hrdata`` 0). The SRAM contents are not
 cleared by any reset; the fold banks must be cleared by ``FOLD_CTRL.clear``
 after power-up.
 
@@ -664,8 +664,8 @@ Addresses are byte addresses on ``haddr[11:0]``; bits 1:0 are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5043_5201
-     - block identifier and version
+     - 0x5043_5202 (ECO 2)
+     - 31:8 block identifier (0x504352); 7:0 version
    * - 0x004
      - ``RX_CTRL``
      - RW
@@ -851,9 +851,45 @@ OKAY, whatever the state of ``rst_n``. A clearing write in progress when
 that ``hresetn`` abandons, but if it does, it takes effect before the core
 executes the first access that starts after ``hresetn`` is released.
 
-The ``ID`` register keeps its value in ECO 1. Software that must know whether
-a part clears these counters can write ``LANE_LATE`` of a lane whose count is
-not 0 and read it back.
+Parts of release 1.4 (ECO 1) keep the ``ID`` value of release 1.3. Software
+that must tell them apart clears ``RX_CTRL.enable``, so that no event is
+counted, then reads ``LANE_LATE`` of a lane whose count is not 0, writes it
+and reads it again. A part that clears reads 0, and one that does not reads
+the same count. Where every lane's count is 0, the test cannot tell. The
+version field of ``ID`` marks parts from ECO 2 on, as described in the next
+section.
+
+Version field of ID (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` holds the block identifier in bits 31:8 and the version in bits 7:0.
+ECO 2 changes the version and nothing else in the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Version
+     - Status counters cleared by a write
+   * - 1.3
+     - 0x5043_5201
+     - 1
+     - no
+   * - 1.4 (ECO 1)
+     - 0x5043_5201
+     - 1
+     - yes
+   * - 1.5 (ECO 2)
+     - 0x5043_5202
+     - 2
+     - yes
+
+Software checks bits 31:8 for the identifier first. A version of 2 means
+that the part clears ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` on a
+write. A version of 1 may be release 1.3 or 1.4, and software then uses the
+write-and-read test above. A version that the table does not list is not
+described here, and software treats it as version 1.
 
 Where requests meet
 -------------------

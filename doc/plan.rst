@@ -497,3 +497,67 @@ holds the same limits, keeps ports, pins, pin order, outline, clock tree and
 placement of the start, and bounds the cells added at 185, the sum in the
 table without the antenna diodes, which sign-off leaves out of its count as
 it does fill.
+
+ECO 2
+-----
+
+ECO 2 gives the version field of ``ID`` the value 2 (interface document,
+Version field of ID), so that software can tell a part that clears the status
+counters from release 1.3. It is a metal-only change on ECO 1's final
+database, made as a part changes once its base masks exist: no cell is
+added, removed, moved or resized, fill included, and only spare cells and
+existing pins are joined again. The RTL change is one constant in ``csr``,
+in ``eco/eco2_id_version.patch``, which make applies to ECO 1's patched copy
+in ``build/eco2/source``; that copy is synthesized as the reference for
+equivalence.
+
+Logic
+~~~~~
+
+Synthesis folded the ``ID`` constant into the read multiplexer, so no gate
+holds it. The version changes bits 0 (1 to 0) and 1 (0 to 1). Each read data
+register ``bus_rdata[b]`` has a load gate ``D = Q & hold | value``, and
+``value`` is the read data whenever the read load condition ``L`` holds
+(``EXECUTE``, a read, no fold bank address), since ``hold`` is then 0. The
+read of ``ID`` is ``L`` with the global page (``addr[11:6] == 0``) and word
+0 (``addr[5:2] == 0``). Both decodes exist as nets of the read multiplexer,
+and ``L`` is an input of bit 0's value gate. The patch therefore changes
+each bit's ``value`` ahead of the buffer that carries it to the load gate:
+
+- bit 1: ``value | L & id_word``, one ``sg13g2_a21o_1``;
+- bit 0: ``value & !(L & id_word)``, an ``sg13g2_inv_2`` and an
+  ``sg13g2_a21oi_1``;
+- ``id_word`` = global page AND word 0: an ``sg13g2_a21o_1`` whose ``B1``
+  stays on its tie-low.
+
+A patch at the buffers' inputs leaves the buffers' own long wires to the
+load gates (on Metal2 to Metal5) as they are, so only short nets on Metal2
+and Metal3 change. The decode and the value gates lie about 240 um apart,
+so the AND sits in the cluster beside the decode (``spare_14``) and the
+three value gates in the cluster beside the value gates (``spare_4``); one
+net, ``id_word``, crosses between them. The first choice, a NAND and an
+inverter in ``spare_14``, could not be routed: a wire of another net runs
+on Metal2 over the NAND's output pin. Equivalence with the patched RTL
+(sign-off's ``equiv``) proves the function.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires and clock trunks even where they are
+marked fixed, so ``flow/eco2_route.tcl`` reads the patched layout from DEF
+into a session of its own, turns every other net's wires into special
+wires, and routes the 12 changed nets alone on Metal2 and Metal3.
+``flow/eco2_splice.py`` copies their new wires into the patched database
+and checks each copy against its route. Pin access adds Via1 with its
+Metal1 enclosure, so the changed masks are Metal1, Via1, Metal2, Via2 and
+Metal3; every layer from Via3 up is held, and ``[frozen] layers`` names
+them. A diode would change the base layers, so antennas are mended by
+routing alone. The new wires are short and end on Metal3, so that each gate
+meets its driver's diffusion by the time Metal3 is made; the route session's
+``check_antennas`` reads no violation, and sign-off's ``antenna`` check
+judges the final layout.
+
+The ECO's sign-off configuration (``signoff/carabid_pcr_eco2.toml``) keeps
+ports, pins, pin order, outline, clock tree, placement and base layers of
+ECO 1's layout, holds the eight upper layers, and bounds cells added,
+removed, resized and moved at 0.

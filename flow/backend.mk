@@ -104,9 +104,10 @@ backend-cases: $(BUILD)/$(FINAL).gds
 
 # Sign-off from a clean build: every stage to GDS, sign-off in both modes
 # at both corners, each own check on its own so that one failure hides no
-# other, then the hand-off views. The ECO on the released layout, with its
+# other, then the hand-off views. ECO 1 on the released layout, with its
 # own sign-off, checks and views, starts once sign-off has extracted the
-# released layout, runs beside the rest, and prints its log at the end.
+# released layout, and ECO 2 once ECO 1's sign-off has extracted ECO 1's.
+# Both run beside the rest and print their logs at the end.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # KEEP_BUILD=1 keeps the build folder, so that only the stages whose inputs
 # changed run again.
@@ -121,13 +122,19 @@ signoff:
 	  sleep 10; \
 	done; \
 	$(MAKE) --no-print-directory signoff-eco1 > $(LOGS)/signoff_eco1.log 2>&1 & eco=$$!; \
+	{ until grep -qE "^[A-Z/]+ +parasitics" $(LOGS)/signoff_eco1.log 2>/dev/null || ! kill -0 $$eco 2>/dev/null; do \
+	    sleep 10; \
+	  done; \
+	  $(MAKE) --no-print-directory signoff-eco2; } > $(LOGS)/signoff_eco2.log 2>&1 & eco2=$$!; \
 	wait $$release || status=1; \
 	cat $(LOGS)/signoff.log; \
 	for check in backend-checks backend-cases check-floorplan views views-cases; do \
-	  $(MAKE) --no-print-directory ECO1_VIEWS= $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory ECO1_VIEWS= ECO2_VIEWS= $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	wait $$eco || { echo "signoff: signoff-eco1 FAILED"; status=1; }; \
 	cat $(LOGS)/signoff_eco1.log; \
+	wait $$eco2 || { echo "signoff: signoff-eco2 FAILED"; status=1; }; \
+	cat $(LOGS)/signoff_eco2.log; \
 	exit $$status
 
 # Pin positions for the integration notes, from the final layout
@@ -135,10 +142,11 @@ port-table: $(BUILD)/6_final.odb scripts/port_table.tcl
 	LAYOUT_DB=$< PORT_TABLE=doc/port_positions.rst $(BACKEND_OPENROAD) scripts/port_table.tcl 2>&1 \
 	  | grep -E "^port_table:|Error"
 
-# Spare cell clusters for the integration notes, from the final layout
-spare-table: $(BUILD)/6_final.odb scripts/spare_table.py
-	LAYOUT_DB=$< SPARE_TABLE=doc/spare_cells.rst $(BACKEND_OPENROAD) -python scripts/spare_table.py 2>&1 \
-	  | grep -E "^spare_table:|Error"
+# Spare cell clusters for the integration notes, from the final layout,
+# with the spares that ECO 2 uses
+spare-table: $(BUILD)/6_final.odb build/eco2/eco2_final.odb scripts/spare_table.py
+	LAYOUT_DB=$< ECO_DB=build/eco2/eco2_final.odb ECO_NAME="ECO 2" SPARE_TABLE=doc/spare_cells.rst \
+	  $(BACKEND_OPENROAD) -python scripts/spare_table.py 2>&1 | grep -E "^spare_table:|Error"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1,
 # written as sign-off's [power] sources
@@ -149,3 +157,4 @@ power-sources: $(BUILD)/6_final.odb
 
 -include flow/views.mk
 -include flow/eco1.mk
+-include flow/eco2.mk

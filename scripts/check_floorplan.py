@@ -277,7 +277,9 @@ for net_name in ("VDD", "VSS"):
 
 # Spare cells: clusters of the planned mix, inputs tied to the cluster's own
 # tie cells within their fanout, outputs free, fixed and dont_touch, about
-# 1% of the cells, and a cluster within one grid pitch of every cell
+# 1% of the cells, and a cluster within one grid pitch of every cell. A
+# spare whose output has a load is used by an ECO: each of its inputs is
+# then driven by one cell, a tie or logic, and it is counted apart.
 def tcl_list(value):
     return value.replace("{", " ").replace("}", " ").split()
 
@@ -308,6 +310,7 @@ if not 0.7 <= share <= 1.5:
     fail(f"spare cells are {share:.2f}% of the cells, not about 1% (0.7% to 1.5%)")
 centers = []
 bad_spares = 0
+used_spares = []
 for index, cells in sorted(clusters.items()):
     names = sorted(inst.getMaster().getName() for inst in cells)
     if names != mix:
@@ -324,6 +327,12 @@ for index, cells in sorted(clusters.items()):
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
             problems.append(f"{inst.getPlacementStatus()}, not fixed")
         is_tie = inst.getMaster().getName() in spare_ties
+        used = not is_tie and any(
+            iterm.getMTerm().getIoType() == "OUTPUT" and iterm.getNet() is not None
+            and (len(iterm.getNet().getITerms()) > 1 or iterm.getNet().getBTerms())
+            for iterm in inst.getITerms())
+        if used:
+            used_spares.append(inst.getName())
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
             supply = {"POWER": "VDD", "GROUND": "VSS"}.get(mterm.getSigType())
@@ -335,12 +344,13 @@ for index, cells in sorted(clusters.items()):
             if mterm.getIoType() == "INPUT":
                 drivers = [] if net is None else [other.getInst() for other in net.getITerms()
                                                   if other.getMTerm().getIoType() == "OUTPUT"]
-                if len(drivers) != 1 or drivers[0] not in cells or drivers[0].getMaster().getName() not in spare_ties:
+                if used:
+                    if len(drivers) != 1:
+                        problems.append(f"input {mterm.getName()} of a used spare has {len(drivers)} drivers")
+                elif len(drivers) != 1 or drivers[0] not in cells or drivers[0].getMaster().getName() not in spare_ties:
                     problems.append(f"input {mterm.getName()} not tied by its cluster's tie cell")
             elif mterm.getIoType() == "OUTPUT" and net is not None:
                 loads = [other for other in net.getITerms() if other.getInst() != inst]
-                if not is_tie and (loads or net.getBTerms()):
-                    problems.append(f"output {mterm.getName()} is used")
                 if is_tie:
                     if len(loads) > tie_fanout:
                         problems.append(f"tie drives {len(loads)} inputs, over {tie_fanout}")
@@ -350,6 +360,10 @@ for index, cells in sorted(clusters.items()):
             bad_spares += 1
             if bad_spares <= 10:
                 fail(f"spare {inst.getName()} ({inst.getMaster().getName()}): {'; '.join(problems)}")
+logic_spares = sum(1 for cells in clusters.values() for inst in cells
+                   if inst.getMaster().getName() not in spare_ties)
+note(f"spare gates: {len(used_spares)} used, {logic_spares - len(used_spares)} free"
+     + (f" (used: {', '.join(sorted(used_spares))})" if used_spares else ""))
 if not clusters:
     fail("no spare cells")
 else:

@@ -5,57 +5,70 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 build="${BUILD:-build/flow}"
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
 
-# Run one step, keep its log and count it
+# Run one step, keep its log, and write its result and time
 step() {
   local name="$1"
   shift
+  local start=$SECONDS
   echo "ci: step $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed"
+    echo "passed $((SECONDS - start))" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
-    tail -25 "build/ci/$name.log"
+    echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
   fi
+  echo "ci: $name $(cat "build/ci/$name.result") s"
 }
 
 # Expect a check to fail on a bad input
 step_fails() {
   local name="$1"
   shift
+  local start=$SECONDS
   echo "ci: step $name (must fail)"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name passed a bad input"
+    echo "FAILED $((SECONDS - start)) passed a bad input" > "build/ci/$name.result"
   else
-    passed=$((passed + 1))
-    echo "ci: $name failed as it must"
+    echo "passed $((SECONDS - start)) failed as it must" > "build/ci/$name.result"
   fi
+  echo "ci: $name $(cat "build/ci/$name.result") s"
 }
 
-# Sign-off groups that need only the sources
-step function signoff run signoff/carabid_pcr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$threads"
-
-# ECO 1: its patched sources against the lock and the bench
-step eco1 bash -c "make --no-print-directory eco1-source && signoff run signoff/carabid_pcr_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j $threads"
+# The configurations' items run side by side with the flow. ECO 2's sources
+# are a patch on ECO 1's, so the two ECO steps run in turn.
+step function signoff run signoff/carabid_pcr.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci-function -j "$threads" &
+{
+  step eco1 bash -c "make --no-print-directory eco1-source && signoff run signoff/carabid_pcr_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j $threads"
+  step eco2 bash -c "make --no-print-directory eco2-source && signoff run signoff/carabid_pcr_eco2.toml --only lock,design,bench --out build/signoff/ci-eco2 -j $threads"
+} &
 
 # Four-state check of the control outputs, and its bad case
-step xcheck tests/xcheck/run.sh
-step_fails xcheck-case tests/xcheck/run.sh tests/cases/xcheck_undriven.v
+{
+  step xcheck tests/xcheck/run.sh
+  step_fails xcheck-case tests/xcheck/run.sh tests/cases/xcheck_undriven.v
+} &
 
 # Flow through global placement with its checks and the early sign-off
-step flow make flow-ci THREADS="$threads" BUILD="$build"
+step flow make flow-ci THREADS="$threads" BUILD="$build" &
+wait
 
+# Count the steps, and show the end of each failed one's log
+passed=0
+failed=0
+for name in function eco1 eco2 xcheck xcheck-case flow; do
+  if [ ! -f "build/ci/$name.result" ]; then
+    echo "ci: $name left no result"
+    failed=$((failed + 1))
+  elif [[ "$(cat "build/ci/$name.result")" == passed* ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+done
 echo "$passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
-  echo "ci: failed steps:$failures"
-  exit 1
-fi
+[ "$failed" -eq 0 ]
