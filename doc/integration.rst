@@ -19,7 +19,11 @@ signed off (SIGNOFF PASS) in its fifteenth sign-off run, commit
 release runs compare with, and under the release bars in the sixteenth
 (commit ``08805c1``); the seventeenth run rebuilt it from a clean checkout
 with the same figures. ECO 1 is signed off in the eighteenth run, and both
-under the release bars in the nineteenth (commit ``c134fec``). Every
+under the release bars in the nineteenth (commit ``c134fec``). ECO 2 is
+signed off in the twentieth run, and all three configurations under the
+release bars in the twenty-first (commit ``cdb7a33``) on databases that
+were not rebuilt; the sign-off of release 1.5 from a clean checkout is still
+to be run. Every
 figure names the run that made it, each recorded in the run records. The
 open items are listed at the end.
 
@@ -508,6 +512,12 @@ corner, on the LLR RAMs' write data pins, whose hold time at that corner is
 0.353 ns. Release 1.4 puts a delay cell on each of the six pins that read
 under 0.03 ns, which then read +0.101 to +0.124 ns (eighteenth run's
 parasitics).
+
+Release 1.5 changes only the read path into ``bus_rdata[1:0]``, whose setup
+slack at the slow corner went from +0.903 to +0.471 ns and from +1.194 to
++0.941 ns on sign-off's parasitics (twenty-first run); the block's worst
+setup and hold are release 1.4's. Its sign-off from a clean checkout
+together with releases 1.3 and 1.4 is still to be run, as the README says.
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No

@@ -530,9 +530,39 @@ each bit's ``value`` ahead of the buffer that carries it to the load gate:
 - ``id_word`` = global page AND word 0: an ``sg13g2_a21o_1`` whose ``B1``
   stays on its tie-low.
 
-A patch at the buffers' inputs leaves the buffers' own long wires to the
-load gates (on Metal2 to Metal5) as they are, so only short nets on Metal2
-and Metal3 change. The decode and the value gates lie about 240 um apart,
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - Beside
+     - Distance
+   * - ``spare_14_12``
+     - ``sg13g2_a21o_1``
+     - ``id_word``, the AND of the global page and word 0
+     - the word 0 decode (``_051910_``)
+     - 19 um
+   * - ``spare_4_12``
+     - ``sg13g2_a21o_1``
+     - bit 1's new value
+     - bit 1's value gate (``_053014_``)
+     - 113 um
+   * - ``spare_4_2``
+     - ``sg13g2_inv_2``
+     - bit 0's value, inverted
+     - bit 0's value gate (``_053055_``)
+     - 89 um
+   * - ``spare_4_5``
+     - ``sg13g2_a21oi_1``
+     - bit 0's new value
+     - bit 0's value buffer (``place16787``)
+     - 52 um
+
+Distances are Manhattan, between cell centres, as ``flow/eco2_patch.tcl``
+reports them. A patch at the buffers' inputs leaves the buffers' own long
+wires to the load gates (on Metal2 to Metal5) as they are, so only short
+nets on Metal2 and Metal3 change. The decode and the value gates lie about 240 um apart,
 so the AND sits in the cluster beside the decode (``spare_14``) and the
 three value gates in the cluster beside the value gates (``spare_4``); one
 net, ``id_word``, crosses between them. The first choice, a NAND and an
@@ -546,9 +576,12 @@ Layers and masks
 The router moves neighbouring wires and clock trunks even where they are
 marked fixed, so ``flow/eco2_route.tcl`` reads the patched layout from DEF
 into a session of its own, turns every other net's wires into special
-wires, and routes the 12 changed nets alone on Metal2 and Metal3.
-``flow/eco2_splice.py`` copies their new wires into the patched database
-and checks each copy against its route. Pin access adds Via1 with its
+wires, and routes the 12 changed nets alone on Metal2 and Metal3, at a
+fixed 4 threads so that every build gives the same wires. The router's
+patches (RECT in DEF) are held too: the database's path shapes leave them
+out, so ``flow/eco2_def.py`` reads them from the DEF. ``flow/eco2_splice.py``
+copies the new wires into the patched database and checks each copy
+against its route. Pin access adds Via1 with its
 Metal1 enclosure, so the changed masks are Metal1, Via1, Metal2, Via2 and
 Metal3; every layer from Via3 up is held, and ``[frozen] layers`` names
 them. A diode would change the base layers, so antennas are mended by

@@ -43,3 +43,4 @@ signoff_eighteenth,signoff --record on ECO 1 (GDS),0.044,0,0.031,0,0,1173305,"EC
 signoff_nineteenth,make signoff --release (GDS),0.044,0,0.031,0,0,1173305,"commit c134fec on 7 threads (ECO on cores 7-13) from an empty build folder, 187 min: SIGNOFF PASS under --release for carabid_pcr (30 checks, record 20 of 20; 6_route and 6_final the same as the seventeenth run's) and carabid_pcr_eco1 (31 checks, record 20 of 20, frozen 6 of 6; eco1_final the same as the eighteenth run's); own checks, bad cases and views pass on both; figures here are the ECO's"
 eco2_first,ECO 2 (GDS),0.044,0,0.031,n/a,2,n/a,"ECO 2 on ECO 1's layout of the working build: a held Metal2 wire over the first spare NAND's output (2 shorts in the route session), then sign-off's routing check found 2 Metal2 spacing errors against held nets' patches, which the route session had not held; 4 spare gates joined, 12 nets rerouted, no cell added"
 signoff_twentieth,signoff --record on ECO 2 (GDS),0.044,0,0.031,0,0,1173305,"ECO 2 at commit 096fdd9 on ECO 1's layout of the working build (the nineteenth run's by digest), 44 min on 14 threads: SIGNOFF PASS, 30 checks, record written for carabid_pcr_eco2; frozen 15 of 15: 0 changes to ports, pins, pin order, outline, clock tree, placement, base layers and the 8 layers from Via3 up; 0 cells added, removed, resized or moved; 12 nets rerouted"
+signoff_twentyfirst,make signoff KEEP_BUILD=1 --release (GDS),0.044,0,0.031,0,0,1173305,"commit cdb7a33 on the working build with no layout rebuilt (release 1.3 and ECO 1 the nineteenth run's databases, ECO 2 the twentieth's), 78 min: SIGNOFF PASS under --release for carabid_pcr (30 checks), carabid_pcr_eco1 (31) and carabid_pcr_eco2 (31; frozen 15 of 15, 0 cells added, 12 nets rerouted), record 20 of 20 each; own checks, bad cases and views pass on all three; ECO 2 setup into bus_rdata[1] +0.903 to +0.471 ns; figures here are ECO 2's; not a clean-checkout run"

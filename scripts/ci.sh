@@ -19,7 +19,8 @@ step() {
   else
     echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
   fi
-  echo "ci: $name $(cat "build/ci/$name.result") s"
+  read -r result seconds < "build/ci/$name.result"
+  echo "ci: $name $result after $seconds s"
 }
 
 # Expect a check to fail on a bad input
@@ -29,11 +30,12 @@ step_fails() {
   local start=$SECONDS
   echo "ci: step $name (must fail)"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    echo "FAILED $((SECONDS - start)) passed a bad input" > "build/ci/$name.result"
+    echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
+    echo "ci: $name passed a bad input"
   else
-    echo "passed $((SECONDS - start)) failed as it must" > "build/ci/$name.result"
+    echo "passed $((SECONDS - start))" > "build/ci/$name.result"
+    echo "ci: $name failed as it must"
   fi
-  echo "ci: $name $(cat "build/ci/$name.result") s"
 }
 
 # The configurations' items run side by side with the flow. ECO 2's sources
