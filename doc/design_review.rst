@@ -309,7 +309,9 @@ specification and the register map with its reset and ECO sections.
      - moderate
      - The specification now gives ``hrdata`` 0 for every access ignored
        during ``hresetn``, as the AHB slave's reset holds it.
-     - none: no scenario reads during ``hresetn``
+     - ``counter_clear_reset`` (run with ``resets``) reads ``ID``,
+       ``LLR_DROPPED`` and a lane register during ``hresetn``, alone and
+       with ``rst_n``, and checks ``hrdata`` in every cycle
    * - V4
      - "A version of 2 or more" bound releases that are not described, and
        software was not told to check the identifier.

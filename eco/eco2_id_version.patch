@@ -3,7 +3,8 @@ ECO 2: ID version 2
 Made with diff -u against ECO 1's patched files, and applied by make
 (flow/eco2.mk) to a copy of them in build/eco2/source. The RTL gives ID the
 version 2; the model and bench expect it, and the bench's reset run adds a
-scenario for clearing writes under hresetn and for 512-word LLR drops.
+scenario for accesses under hresetn, clearing writes that hresetn cuts
+short, and 512-word LLR drops.
 
 --- a/design.json
 +++ b/design.json
@@ -66,7 +67,7 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
      if (word == REG_FOLD_CTRL) begin
        fold_write_t change;
        change.start_ps = ahb.last_start_ps;
-@@ -3697,6 +3704,319 @@
+@@ -3697,6 +3704,341 @@
      counters_expect(every, "counter_clear: after rst_n");
    endtask
  
@@ -110,27 +111,44 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
 +    late_ranges_for(first_edge, last_edge);
 +  endtask
 +
-+  // Show a word write to each address during hresetn, one address phase a
-+  // cycle, expecting the idle OKAY in every cycle
-+  task automatic writes_in_hreset(input logic [11:0] addresses [$], input string label);
++  // AHB outputs while hresetn is asserted
++  function automatic void hreset_outputs_check(input string label);
++    check(hreadyout === 1'b1 && hresp === 1'b0 && hrdata === 32'h0 && irq === 1'b0,
++          $sformatf("%s: hreadyout %b hresp %b hrdata 0x%08h irq %b with hresetn asserted", label, hreadyout, hresp,
++                    hrdata, irq));
++  endfunction
++
++  // Show a word write or read to each address during hresetn, one address
++  // phase a cycle, expecting the idle OKAY with zero read data in every cycle
++  task automatic accesses_in_hreset(input logic [11:0] addresses [$], input bit write, input string label);
++    string kind;
++    string check_label;
++    kind = write ? "clearing writes" : "reads";
++    check_label = {label, ", ", kind};
 +    foreach (addresses[k]) begin
 +      @(posedge hclk);
 +      #1;
-+      check(hreadyout === 1'b1 && hresp === 1'b0 && irq === 1'b0,
-+            $sformatf("%s: hreadyout %b hresp %b irq %b with hresetn asserted", label, hreadyout, hresp, irq));
++      hreset_outputs_check(check_label);
 +      ahb.hsel = 1'b1;
 +      ahb.haddr = addresses[k];
 +      ahb.htrans = 2'b10;
-+      ahb.hwrite = 1'b1;
++      ahb.hwrite = write;
 +      ahb.hsize = 3'd2;
 +      ahb.hwdata = $urandom;
 +    end
++
++    // Check the last data phase and two idle cycles
 +    @(posedge hclk);
 +    #1;
++    hreset_outputs_check(check_label);
 +    ahb.go_idle();
 +    ahb.hwdata = $urandom;
-+    watch_ahb_reset(2);
-+    $display("%s: %0d clearing writes shown with hresetn asserted", label, addresses.size());
++    repeat (2) begin
++      @(posedge hclk);
++      #1;
++      hreset_outputs_check(check_label);
++    end
++    $display("%s: %0d %s shown with hresetn asserted", label, addresses.size(), kind);
 +  endtask
 +
 +  // Clearing write to a counter that no event changes, cut short by hresetn
@@ -239,6 +257,7 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
 +    localparam int LATE_BURST = 64;
 +    localparam int WRITE_CYCLES = 14;
 +    logic [11:0] every [$];
++    logic [11:0] reads [$];
 +    logic [31:0] counts [$];
 +    logic [31:0] values [$];
 +    logic [31:0] zeros [$];
@@ -259,6 +278,7 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
 +    gen_background = 300;
 +    gen_spread = 16;
 +    every = {REG_LLR_DROPPED, REG_FOLD_DROPPED, late_addresses()};
++    reads = {REG_ID, REG_LLR_DROPPED, lane_reg(REG_LANE_DRIFT, 2)};
 +    standard_start(0, 0, 32);
 +    wait_symbol(gen_next + 10);
 +
@@ -321,11 +341,12 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
 +    foreach (every[k])
 +      check(counts[k] != 0, $sformatf("counter_clear_reset: 0x%03h reads 0 before hresetn", every[k]));
 +
-+    // Show clearing writes during hresetn alone
++    // Show clearing writes and reads during hresetn alone
 +    @(posedge hclk);
 +    #(0.5 + ($urandom % 14000) / 1000.0);
 +    hresetn = 1'b0;
-+    writes_in_hreset(every, "counter_clear_reset: hresetn alone");
++    accesses_in_hreset(every, 1, "counter_clear_reset: hresetn alone");
++    accesses_in_hreset(reads, 0, "counter_clear_reset: hresetn alone");
 +    @(posedge hclk);
 +    #1;
 +    hresetn = 1'b1;
@@ -358,7 +379,7 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
 +             WRITE_CYCLES + 2);
 +    reg_expect(REG_SYMBOL_COUNT, 32'hFFFF_FFFF, symbol_count, "counter_clear_reset: SYMBOL_COUNT, closes held");
 +
-+    // Show clearing writes during both resets, then during hresetn alone
++    // Show clearing writes and reads during both resets, then during hresetn alone
 +    @(posedge hclk);
 +    #(0.5 + ($urandom % 14000) / 1000.0);
 +    hresetn = 1'b0;
@@ -367,10 +388,12 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
 +    model.epoch_end_ps = now_ps();
 +    gen_on = 0;
 +    for (int i = 0; i < 4; i++) lanes.pending[i].delete();
-+    writes_in_hreset(every, "counter_clear_reset: both resets");
++    accesses_in_hreset(every, 1, "counter_clear_reset: both resets");
++    accesses_in_hreset(reads, 0, "counter_clear_reset: both resets");
 +    #(150.0 + ($urandom % 7500) / 1000.0);
 +    rst_n = 1'b1;
-+    writes_in_hreset(every, "counter_clear_reset: hresetn after rst_n");
++    accesses_in_hreset(every, 1, "counter_clear_reset: hresetn after rst_n");
++    accesses_in_hreset(reads, 0, "counter_clear_reset: hresetn after rst_n");
 +    @(posedge hclk);
 +    #1;
 +    hresetn = 1'b1;
@@ -386,7 +409,7 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
    // Bench settings that every scenario starts from
    function automatic void bench_defaults();
      gen_on = 0;
-@@ -3779,7 +4099,8 @@
+@@ -3779,7 +4121,8 @@
    // process's tasks into one function, and one process for all of them
    // takes many minutes to compile.
    int active = -1;
@@ -396,7 +419,7 @@ scenario for clearing writes under hresetn and for 512-word LLR drops.
  
    initial begin
      wait (active == 0);
-@@ -3901,6 +4222,12 @@
+@@ -3901,6 +4244,12 @@
      active = -1;
    end
  

@@ -85,3 +85,21 @@ which costs 0.43 ns of its 0.90 ns; bit 0's passes an inverter and an
 AND-OR-invert there, 0.25 ns. Hold on both is unchanged, so their shortest
 paths do not pass through the patch. The block's worst setup (+0.0439 ns)
 and hold (+0.0309 ns) are ECO 1's.
+
+After the run
+-------------
+
+The bench's scenario ``counter_clear_reset`` then also read ``ID``,
+``LLR_DROPPED`` and a lane register while ``hresetn`` was asserted, and
+checked ``hrdata`` 0 in every cycle (review row V3); with the check's
+expected value set to 1 it failed 45 checks. Sign-off's function checks of
+ECO 2 were run again on that patch, each with ``--only`` in a folder of its
+own::
+
+   PASS  bench        21 of 21 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 199 s
+   PASS  gatesim      24 of 24 items passed, 421 s
+   PASS  mutants      2 of 2 items passed, 353 s
+
+The layout checks were not run again, since no input of the layout
+changed.

@@ -187,8 +187,13 @@ The bench, coverage and mutants pass after them (fifteenth run).
   `hresetn` is asserted, alone and with `rst_n` (E1), cuts a clearing write
   by `hresetn` in each of its cycles 0 to 13 and checks the first access
   after the release (E4), and drops 512 LLR words in one cycle from counts 0
-  and 512 and around a clear (E5). Every new check was seen to fail on a
-  bad input. None found a fault of release 1.4.
+  and 512 and around a clear (E5). It also reads during `hresetn` and
+  checks that `hrdata` is 0, as the specification now gives (review row
+  V3). Every new check was seen to fail on a bad input. None found a fault
+  of release 1.4. The reads during `hresetn` came after the twenty-first
+  run, which ran the bench without them; sign-off's `bench` (21 of 21
+  items), `gatesim` (24 of 24), `coverage` and `mutants` (the same three
+  survivors) passed with them.
 - ECO 1 (release 1.4): the specification's section on clearing the status
   counters, reviewed by one reviewer from the requirements and that section
   (rows E1 to E8 of `doc/design_review.rst`); the patch of `csr`, the model
@@ -272,8 +277,6 @@ The bench, coverage and mutants pass after them (fifteenth run).
   drop was not hit either: the specification places the clear anywhere in
   its window, and the bench's nearest clear came 6 core cycles from the
   drop (review row E5).
-- `hrdata` of a read during `hresetn` is now specified as 0 (review row
-  V3), but no scenario reads during `hresetn`.
 - CI from an empty home on an idle machine took 19.7 minutes (8 cores,
   commit `cdb7a33`), just under the 20-minute aim. The flow through
   placement alone took 19.7 of them, so running the configurations' items
