@@ -88,12 +88,12 @@
       "+test=drift,track_low_signal",
       "+test=slip,slip_fast,window_end",
       "+test=backpressure",
-      "+test=resets,hreset_edge,test_mode",
+      "+test=resets,hreset_edge,test_mode,counter_clear_reset",
       "+test=reset_min",
       "+test=lane_stop,enable_dead",
       "+test=fold",
       "+test=late,depth_stop_burst",
-      "+test=regs",
+      "+test=regs,counter_clear",
       "+test=track_long",
       "+test=restart"
     ]

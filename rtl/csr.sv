@@ -59,7 +59,7 @@ module csr (
   output logic         irq_core
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5043_5201;
+  localparam logic [31:0] BLOCK_ID = 32'h5043_5202;
 
   // Global register word indices (address bits 5:2)
   localparam logic [3:0] REG_ID           = 4'd0;
@@ -115,6 +115,7 @@ module csr (
   logic [3:0]  offset_write;
   logic [3:0]  mask_lo_write;
   logic [3:0]  mask_hi_write;
+  logic [3:0]  late_write;
 
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
@@ -136,6 +137,8 @@ module csr (
   logic [15:0] fold_dropped1;
   logic [16:0] fold_dropped0_sum;
   logic [16:0] fold_dropped1_sum;
+  logic        llr_dropped_clear;
+  logic        fold_dropped_clear;
   logic [15:0] slip_up_count;
   logic [15:0] slip_down_count;
   logic [15:0] lane_late [4];
@@ -253,6 +256,7 @@ module csr (
     offset_write  = '0;
     mask_lo_write = '0;
     mask_hi_write = '0;
+    late_write    = '0;
     if (write_strobe && global_hit) begin
       global_write[addr[5:2]] = 1'b1;
     end
@@ -260,6 +264,7 @@ module csr (
       offset_write[lane_select]  = (addr[4:2] == LANE_OFFSET);
       mask_lo_write[lane_select] = (addr[4:2] == LANE_MASK_LO);
       mask_hi_write[lane_select] = (addr[4:2] == LANE_MASK_HI);
+      late_write[lane_select]    = (addr[4:2] == LANE_LATE);
     end
   end
 
@@ -456,20 +461,24 @@ module csr (
     end
   end
 
-  // Count dropped LLR words, saturating
-  assign llr_dropped_sum = {1'b0, llr_dropped} + {23'd0, llr_drop_count};
+  // Count dropped LLR words, saturating, from zero after a write
+  assign llr_dropped_clear = global_write[REG_LLR_DROPPED];
+  assign llr_dropped_sum   = {1'b0, llr_dropped_clear ? 32'd0 : llr_dropped} + {23'd0, llr_drop_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_dropped <= '0;
     end else if (llr_drop_add) begin
       llr_dropped <= llr_dropped_sum[32] ? '1 : llr_dropped_sum[31:0];
+    end else if (llr_dropped_clear) begin
+      llr_dropped <= '0;
     end
   end
 
-  // Count fold drops per bank, saturating
-  assign fold_dropped0_sum = {1'b0, fold_dropped0} + {15'd0, fold_drop0};
-  assign fold_dropped1_sum = {1'b0, fold_dropped1} + {15'd0, fold_drop1};
+  // Count fold drops per bank, saturating, from zero after a write
+  assign fold_dropped_clear = global_write[REG_FOLD_DROPPED];
+  assign fold_dropped0_sum  = {1'b0, fold_dropped_clear ? 16'd0 : fold_dropped0} + {15'd0, fold_drop0};
+  assign fold_dropped1_sum  = {1'b0, fold_dropped_clear ? 16'd0 : fold_dropped1} + {15'd0, fold_drop1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -496,11 +505,13 @@ module csr (
     end
   end
 
-  // Count late events per lane, saturating
+  // Count late events per lane, saturating, from zero after a write
   for (genvar lane = 0; lane < 4; lane++) begin : g_late_count
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_late[lane] <= '0;
+      end else if (late_write[lane]) begin
+        lane_late[lane] <= {15'd0, late_inc[lane]};
       end else if (late_inc[lane] && lane_late[lane] != 16'hFFFF) begin
         lane_late[lane] <= lane_late[lane] + 16'd1;
       end
@@ -575,7 +586,25 @@ module csr (
       fold_rd_done |-> state == FOLD_WAIT;
   endproperty
 
+  // Count an event of the clearing cycle from zero
+  property llr_clear_counts_p;
+    @(posedge clk) disable iff (!rst_n)
+      llr_dropped_clear |=> llr_dropped == $past(llr_drop_add ? {22'd0, llr_drop_count} : 32'd0);
+  endproperty
+
+  property fold_clear_counts_p;
+    @(posedge clk) disable iff (!rst_n)
+      fold_dropped_clear |=> fold_dropped0 == $past({14'd0, fold_drop0}) && fold_dropped1 == $past({14'd0, fold_drop1});
+  endproperty
+
   assert property (ack_data_held_p);
   assert property (fold_read_ends_p);
+  assert property (llr_clear_counts_p);
+  assert property (fold_clear_counts_p);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_late_clear_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      late_write[lane] |=> lane_late[lane] == $past({15'd0, late_inc[lane]}));
+  end
 
 endmodule

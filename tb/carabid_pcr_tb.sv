@@ -140,6 +140,34 @@ module carabid_pcr_tb;
   logic [31:0] llr_ctrl;
   pcr_model model;
 
+  // Status counters and FOLD_CTRL writes
+  typedef struct {
+    longint start_ps;
+    longint end_ps;
+    logic [3:0] lane_mask;
+    bit clear;
+  } fold_write_t;
+
+  status_counter llr_dropped_count;
+  status_counter fold_dropped_count [2];
+  status_counter late_count [4];
+  fold_write_t fold_writes[$];
+  longint llr_close_low[$];
+  longint llr_close_high[$];
+  longint llr_close_limit_ps;
+
+  // Status counter reads awaiting a check
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] value;
+    longint start_ps;
+    longint end_ps;
+    string label;
+  } counter_read_t;
+
+  counter_read_t counter_reads[$];
+  typedef logic [11:0] addresses_t [$];
+
   // Generator state
   bit gen_on;
   bit gen_timed;
@@ -285,8 +313,52 @@ module carabid_pcr_tb;
     ahb.write(address, data);
     if (ahb.last_abort) fail($sformatf("write of 0x%03h aborted", address));
     else if (ahb.last_error) fail($sformatf("write of 0x%03h got ERROR", address));
+    else note_write(address, data);
     if (address == REG_RX_CTRL) rx_ctrl = data;
   endtask
+
+  // Counter clear between two times
+  function automatic void note_clear(input logic [11:0] address, input longint start_ps, input longint end_ps);
+    logic [11:0] word;
+    word = address & 12'hFFC;
+    if (word == REG_LLR_DROPPED) llr_dropped_count.clear(start_ps, end_ps);
+    else if (word == REG_FOLD_DROPPED)
+      for (int b = 0; b < 2; b++) fold_dropped_count[b].clear(start_ps, end_ps);
+    else if (clears_on_write(word)) late_count[(word - REG_LANE_LATE) / 32].clear(start_ps, end_ps);
+  endfunction
+
+  // Counter clears and fold settings
+  function automatic void note_write(input logic [11:0] address, input logic [31:0] data);
+    logic [11:0] word;
+    word = address & 12'hFFC;
+    note_clear(address, ahb.last_start_ps, ahb.last_end_ps);
+    if (word == REG_FOLD_CTRL) begin
+      fold_write_t change;
+      change.start_ps = ahb.last_start_ps;
+      change.end_ps = ahb.last_end_ps;
+      change.lane_mask = data[7:4];
+      change.clear = data[8];
+      fold_writes.push_back(change);
+    end
+  endfunction
+
+  // Core reset of the counters
+  function automatic void reset_counters(input longint time_ps);
+    if (llr_dropped_count == null) return;
+    llr_dropped_count.reset(time_ps);
+    for (int b = 0; b < 2; b++) fold_dropped_count[b].reset(time_ps);
+    for (int i = 0; i < 4; i++) late_count[i].reset(time_ps);
+    fold_writes.delete();
+  endfunction
+
+  // Close times of a new epoch
+  function automatic void forget_closes();
+    llr_close_low.delete();
+    llr_close_high.delete();
+    llr_close_limit_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  always @(negedge rst_n) reset_counters(now_ps());
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
                             input string label);
@@ -504,6 +576,7 @@ module carabid_pcr_tb;
     longint expected;
     longint difference;
     model = new();
+    forget_closes();
     model.weight = int'(llr_ctrl[7:0]);
     model.dead_slots = int'(llr_ctrl[10:8]);
     model.active_pixels = int'(llr_ctrl[24:16]);
@@ -1099,6 +1172,7 @@ module carabid_pcr_tb;
     longint reads[$];
     longint delivered[$];
     longint dropped;
+    longint arrival_drops[$];
     logic [31:0] data;
     int n;
     int held;
@@ -1137,7 +1211,7 @@ module carabid_pcr_tb;
     model.compute(n);
     for (int k = 0; k < n; k++) arrive.push_back(lane0_time_of_raw(model.window_start[k + 1]) + 40 * 7500);
     foreach (sink.times_ps[k]) reads.push_back(sink.times_ps[k]);
-    buffer_model(arrive, reads, delivered, dropped);
+    buffer_model(arrive, reads, delivered, dropped, arrival_drops);
 
     // Only whole codewords reach the decoder
     $display("backpressure: %0d words delivered, model %0d, model dropped %0d", sink.count(), delivered.size(), dropped);
@@ -1726,8 +1800,7 @@ module carabid_pcr_tb;
     gen_lanes = 4'h0;
     wait_word(sink.count() + 4, "lane_stop");
     check_words("lane_stop", 0, 0);
-    for (int i = 0; i < 4; i++)
-      reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 32'(model.late[i]), $sformatf("lane_stop: LANE_LATE of lane %0d", i));
+    counters_expect(late_addresses(), "lane_stop");
     check_decoded("lane_stop", 0, gen_next - 1, 0);
     longest_gap = 0;
     for (int k = 1; k < sink.count(); k++) begin
@@ -2147,8 +2220,7 @@ module carabid_pcr_tb;
     end
 
     // Counters
-    for (int i = 0; i < 4; i++)
-      reg_expect(lane_reg(REG_LANE_LATE, i), 32'hFFFF, 32'(model.late[i]), $sformatf("LANE_LATE of lane %0d", i));
+    counters_expect(late_addresses(), "late");
     check(model.late[2] == 6, $sformatf("model counts %0d late events, the scenario makes 6", model.late[2]));
     reg_read(REG_IRQ_STATUS, data);
     check(data[2], "IRQ_STATUS.late_event not set");
@@ -3140,6 +3212,833 @@ module carabid_pcr_tb;
     $display("test_mode: %0d cycles of test_clk", test_cycles);
   endtask
 
+  // A lane's entry is written 2 lane cycles after the edge that sampled its
+  // word and reaches the read side 1 to 3 core cycles later. The
+  // specification gives no delay from that read to LANE_LATE, to a fold
+  // bank's count or to a close, nor from an LLR word to LLR_DROPPED, so the
+  // bench allows COUNT_SLACK cycles for each of these steps.
+  localparam int COUNT_SLACK = 8;
+
+  function automatic longint cycle_ps();
+    return longint'(core_period_ns * 1000.0);
+  endfunction
+
+  function automatic longint entry_read_ps(input int lane, input longint edge_ps);
+    return edge_ps + longint'(2.0 * lanes.period_ps[lane]);
+  endfunction
+
+  // Late events of the epoch
+  function automatic void refresh_late(input longint from_ps [4]);
+    for (int i = 0; i < 4; i++) begin
+      late_count[i].counts.delete();
+      foreach (model.late_times[i][k]) begin
+        longint read_ps;
+        read_ps = entry_read_ps(i, model.late_times[i][k]);
+        if (read_ps + (3 + COUNT_SLACK) * cycle_ps() < from_ps[i]) continue;
+        late_count[i].add(read_ps + cycle_ps(), read_ps + (3 + COUNT_SLACK) * cycle_ps(), 1, 1);
+      end
+    end
+  endfunction
+
+  // First FOLD_CTRL write ending after a time
+  function automatic int fold_write_after(input longint time_ps);
+    int low;
+    int high;
+    low = 0;
+    high = fold_writes.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (fold_writes[middle].end_ps < time_ps) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // Fold mask and clear seen by an arriving event
+  function automatic void fold_state(input int lane, input longint from_ps, input longint to_ps,
+                                     output bit folded_surely, output bit folded_possibly, output bit cleared);
+    int first;
+    bit mask_bit;
+    first = fold_write_after(from_ps);
+    mask_bit = (first == 0) ? 1'b1 : fold_writes[first - 1].lane_mask[lane];
+    folded_surely = mask_bit;
+    folded_possibly = mask_bit;
+    for (int k = first; k < fold_writes.size() && fold_writes[k].start_ps <= to_ps; k++) begin
+      folded_surely &= fold_writes[k].lane_mask[lane];
+      folded_possibly |= fold_writes[k].lane_mask[lane];
+    end
+    cleared = 0;
+    for (int k = first - 1; k >= 0 && k >= first - 2; k--) begin
+      if (fold_writes[k].clear && to_ps < fold_writes[k].start_ps + 256 * cycle_ps()) cleared = 1;
+    end
+  endfunction
+
+  // An event reaches its bank with the delay of a late event, which holds
+  // only while no event waits at a FIFO head for its window. It is surely
+  // dropped within a fold clear, and may be dropped by a full queue.
+  function automatic void refresh_fold(input longint from_ps [2]);
+    for (int b = 0; b < 2; b++) fold_dropped_count[b].counts.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (model.accepted_times[lane][k]) begin
+        longint read_ps;
+        longint reach_from_ps;
+        longint reach_to_ps;
+        bit folded_surely;
+        bit folded_possibly;
+        bit cleared;
+        read_ps = entry_read_ps(lane, model.accepted_times[lane][k]);
+        reach_from_ps = read_ps + cycle_ps();
+        reach_to_ps = read_ps + (3 + COUNT_SLACK) * cycle_ps();
+        if (reach_to_ps < from_ps[lane / 2]) continue;
+        fold_state(lane, reach_from_ps, reach_to_ps, folded_surely, folded_possibly, cleared);
+        if (!folded_possibly) continue;
+        fold_dropped_count[lane / 2].add(reach_from_ps, reach_to_ps, (folded_surely && cleared) ? 1 : 0, 1);
+      end
+    end
+  endfunction
+
+  // A window closes once every running lane has an entry past R[m+1] by
+  // MAX_AGE, and its word reaches the buffer within 16 cycles. Close times
+  // are taken with the present offsets and kept once known, so the bench
+  // stops taking them at llr_close_limit_ps before it moves the offsets far.
+  function automatic void refresh_llr(input longint from_ps);
+    longint arrive[$];
+    longint reads[$];
+    longint delivered[$];
+    longint dropped;
+    longint arrival_drops[$];
+    while (llr_close_low.size() + 1 < model.window_start.size()) begin
+      int m;
+      longint low;
+      longint high;
+      logic [3:0] lanes_running;
+      bit known;
+      m = llr_close_low.size();
+      low = 0;
+      high = 0;
+      known = 1;
+      lanes_running = model.running_at(m);
+      for (int i = 0; i < 4; i++) begin
+        longint needed;
+        longint edge_index;
+        if (!lanes_running[i]) continue;
+        needed = ((model.window_start[m + 1] - offset_value[i] - model.trim_after(i, m - 1) + 255) >>> 8) + MAX_AGE + 1;
+        edge_index = needed - true_k[i];
+        if (edge_index < 0 || edge_index + 3 >= lanes.edge_count[i]
+            || lanes.edge_time[i][edge_index + 3] > llr_close_limit_ps) begin
+          known = 0;
+          break;
+        end
+        if (entry_read_ps(i, lanes.edge_time[i][edge_index]) + cycle_ps() > low)
+          low = entry_read_ps(i, lanes.edge_time[i][edge_index]) + cycle_ps();
+        if (entry_read_ps(i, lanes.edge_time[i][edge_index + 3]) + (3 + COUNT_SLACK) * cycle_ps() > high)
+          high = entry_read_ps(i, lanes.edge_time[i][edge_index + 3]) + (3 + COUNT_SLACK) * cycle_ps();
+      end
+      if (!known) break;
+      if (m > 0 && llr_close_low[m - 1] + 16 * cycle_ps() > low) low = llr_close_low[m - 1] + 16 * cycle_ps();
+      if (m > 0 && llr_close_high[m - 1] + 16 * cycle_ps() > high) high = llr_close_high[m - 1] + 16 * cycle_ps();
+      llr_close_low.push_back(low);
+      llr_close_high.push_back(high);
+    end
+    foreach (llr_close_low[k]) arrive.push_back(llr_close_low[k]);
+    foreach (sink.times_ps[k]) reads.push_back(sink.times_ps[k]);
+    buffer_model(arrive, reads, delivered, dropped, arrival_drops);
+    llr_dropped_count.counts.delete();
+    foreach (arrival_drops[k]) begin
+      if (arrival_drops[k] == 0 || llr_close_high[k] + (16 + COUNT_SLACK) * cycle_ps() < from_ps) continue;
+      llr_dropped_count.add(llr_close_low[k], llr_close_high[k] + (16 + COUNT_SLACK) * cycle_ps(), arrival_drops[k],
+                            arrival_drops[k]);
+    end
+  endfunction
+
+  // Counters from the words sampled so far
+  task automatic refresh_counters(input string label);
+    longint late_from [4];
+    longint fold_from [2];
+    longint llr_from;
+    bit windows_needed;
+    for (int i = 0; i < 4; i++) late_from[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int b = 0; b < 2; b++) fold_from[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+    llr_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    windows_needed = 0;
+    foreach (counter_reads[k]) begin
+      logic [11:0] word;
+      word = counter_reads[k].address & 12'hFFC;
+      if (word == REG_LLR_DROPPED) begin
+        if (llr_dropped_count.counts_from(counter_reads[k].start_ps) < llr_from)
+          llr_from = llr_dropped_count.counts_from(counter_reads[k].start_ps);
+        if (llr_close_limit_ps > counter_reads[k].start_ps) windows_needed = 1;
+      end else if (word == REG_FOLD_DROPPED) begin
+        for (int b = 0; b < 2; b++)
+          if (fold_dropped_count[b].counts_from(counter_reads[k].start_ps) < fold_from[b])
+            fold_from[b] = fold_dropped_count[b].counts_from(counter_reads[k].start_ps);
+      end else begin
+        int lane;
+        lane = (word - REG_LANE_LATE) / 32;
+        if (late_count[lane].counts_from(counter_reads[k].start_ps) < late_from[lane])
+          late_from[lane] = late_count[lane].counts_from(counter_reads[k].start_ps);
+      end
+    end
+    model.words = lanes.log_words;
+    if (windows_needed) model.compute(int'(current_window()) + 2);
+    else model.accept();
+    if (model.errors > 0) fail($sformatf("%s: model: %s", label, model.first_error));
+    refresh_late(late_from);
+    refresh_fold(fold_from);
+    refresh_llr(llr_from);
+  endtask
+
+  function automatic void counter_field(input status_counter counter, input longint value, input longint start_ps,
+                                        input longint end_ps, input string label);
+    longint low;
+    longint high;
+    counter.predict(start_ps, end_ps, low, high);
+    $display("%s: %s read %0d, model %0d to %0d", label, counter.name, value, low, high);
+    check(value >= low && value <= high,
+          $sformatf("%s: %s read %0d, model %0d to %0d", label, counter.name, value, low, high));
+  endfunction
+
+  // Reads wait for a check in a batch, because each check rebuilds the model
+  task automatic counters_read(input logic [11:0] addresses [$], input string label);
+    foreach (addresses[k]) begin
+      counter_read_t entry;
+      reg_read(addresses[k], entry.value);
+      entry.address = addresses[k];
+      entry.start_ps = ahb.last_start_ps;
+      entry.end_ps = ahb.last_end_ps;
+      entry.label = label;
+      counter_reads.push_back(entry);
+      $display("%s: 0x%03h reads 0x%08h", label, addresses[k], entry.value);
+    end
+  endtask
+
+  // Check the waiting reads
+  task automatic counters_check(input string label);
+    refresh_counters(label);
+    foreach (counter_reads[k]) begin
+      counter_read_t entry;
+      logic [11:0] word;
+      entry = counter_reads[k];
+      word = entry.address & 12'hFFC;
+      if (word == REG_LLR_DROPPED) begin
+        counter_field(llr_dropped_count, longint'(entry.value), entry.start_ps, entry.end_ps, entry.label);
+      end else if (word == REG_FOLD_DROPPED) begin
+        for (int b = 0; b < 2; b++)
+          counter_field(fold_dropped_count[b], longint'(entry.value[16 * b +: 16]), entry.start_ps, entry.end_ps,
+                        entry.label);
+      end else begin
+        int lane;
+        lane = (word - REG_LANE_LATE) / 32;
+        check(entry.value[31:16] == 0, $sformatf("%s: LANE_LATE of lane %0d reads 0x%08h", entry.label, lane,
+                                                 entry.value));
+        counter_field(late_count[lane], longint'(entry.value[15:0]), entry.start_ps, entry.end_ps, entry.label);
+      end
+    end
+    counter_reads.delete();
+  endtask
+
+  task automatic counters_expect(input logic [11:0] addresses [$], input string label);
+    counters_read(addresses, label);
+    counters_check(label);
+  endtask
+
+  function automatic addresses_t late_addresses();
+    addresses_t addresses;
+    for (int i = 0; i < 4; i++) addresses.push_back(lane_reg(REG_LANE_LATE, i));
+    return addresses;
+  endfunction
+
+  // Clearing write with random data
+  task automatic clear_counter(input logic [11:0] address, input string label);
+    logic [31:0] data;
+    data = $urandom;
+    reg_write(address, data);
+    $display("%s: wrote 0x%08h to 0x%03h from %0d to %0d ps", label, data, address, ahb.last_start_ps, ahb.last_end_ps);
+  endtask
+
+  // Increments that may meet a clear
+  function automatic longint clear_report(input status_counter counter, input int k, input string label);
+    longint meeting;
+    meeting = counter.meeting_clear(k);
+    $display("%s: %s clear from %0d to %0d ps, %0d increments may fall in its cycle", label, counter.name,
+             counter.clear_start_ps[k], counter.clear_end_ps[k], meeting);
+    return meeting;
+  endfunction
+
+  // Late event on every edge of a burst
+  task automatic late_burst(input int length, output longint first_edge [4], output longint last_edge [4]);
+    for (int i = 0; i < 4; i++) begin
+      first_edge[i] = lanes.edge_count[i] + 4;
+      last_edge[i] = first_edge[i] + length - 1;
+      for (int k = 0; k < length; k++)
+        lanes.push_forced(i, first_edge[i] + k, {2'b01, 6'(k % 64), 16'd0, 8'(37 * k)});
+    end
+  endtask
+
+  // Burst counted as late
+  function automatic void late_ranges_for(input longint first_edge [4], input longint last_edge [4]);
+    for (int i = 0; i < 4; i++) begin
+      change_t range;
+      range.lane = i;
+      range.start_ps = lanes.edge_time[i][first_edge[i]];
+      range.end_ps = lanes.edge_time[i][last_edge[i]];
+      range.value = 0;
+      model.late_ranges.push_back(range);
+    end
+  endfunction
+
+  // ECO 1: LLR_DROPPED, FOLD_DROPPED and every lane's LANE_LATE cleared by a
+  // word write in mid-traffic: with an event in the clearing cycle, at
+  // saturation, and with the core in reset
+  task automatic test_counter_clear();
+    localparam int FOLD_ROUNDS = 150;
+    localparam int LLR_CLEARS = 20;
+    localparam int BEHIND_SLOTS = 1800;
+    localparam int LATE_BURST = 64;
+    logic [11:0] every [$];
+    logic [11:0] late_all [$];
+    logic [31:0] irq_before;
+    logic [31:0] symbol_before;
+    logic [31:0] kept [4];
+    longint values [4];
+    longint first_edge [4];
+    longint last_edge [4];
+    longint low [2];
+    longint high [2];
+    longint fold_start_ps;
+    longint fold_end_ps;
+    longint phase_ps;
+    int rounds;
+    int clear_index;
+    int llr_first;
+    int llr_covered;
+    int late_clears [4];
+    watchdog_ns = 600000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.7, 2.6, 4.3, 5.8);
+    gen_signal = 3;
+    gen_background = 300;
+    gen_spread = 16;
+    late_all = late_addresses();
+    every = {REG_LLR_DROPPED, REG_FOLD_DROPPED, late_all};
+    standard_start(0, 0, 32);
+    wait_symbol(gen_next + 10);
+    counters_expect(every, "counter_clear: traffic");
+
+    // Fill the LLR buffer and saturate FOLD_DROPPED
+    sink.ready_mode = 1;
+    gen_saturate = 4'hF;
+    gen_saturate_percent = 100;
+    gen_hot_fine = 100;
+    gen_hot_width = 2;
+    rounds = 0;
+    while (rounds < 200) begin
+      reg_write(REG_FOLD_CTRL, 32'h0000_01F0);
+      while (now_ps() < ahb.last_end_ps + 258 * cycle_ps()) @(posedge clk_core);
+      rounds++;
+      if (rounds % 20 == 0)
+        counters_read('{REG_FOLD_DROPPED, REG_LLR_DROPPED}, $sformatf("counter_clear: %0d fold clears", rounds));
+      if (rounds < FOLD_ROUNDS || rounds % 10 != 0) continue;
+
+      // Saturation check
+      counters_read('{REG_FOLD_DROPPED}, "counter_clear: saturation");
+      counters_check("counter_clear: saturation");
+      for (int b = 0; b < 2; b++) fold_dropped_count[b].predict(now_ps(), now_ps(), low[b], high[b]);
+      if (low[0] == 16'hFFFF && low[1] == 16'hFFFF) break;
+    end
+    $display("counter_clear: FOLD_DROPPED surely saturated after %0d fold clears", rounds);
+    check(low[0] == 16'hFFFF && low[1] == 16'hFFFF, "counter_clear: FOLD_DROPPED never surely saturated");
+
+    // Clear at saturation in a fold clear. Lanes 2 and 3 leave the mask
+    // first, so that bank 0 drops two events a cycle and bank 1 none.
+    reg_write(REG_FOLD_CTRL, 32'h0000_0130);
+    fold_start_ps = ahb.last_start_ps;
+    fold_end_ps = ahb.last_end_ps;
+    core_wait(16);
+    clear_counter(REG_FOLD_DROPPED, "counter_clear: saturated FOLD_DROPPED");
+    clear_index = fold_dropped_count[0].clear_start_ps.size() - 1;
+    check(ahb.last_start_ps > fold_end_ps + (3 + COUNT_SLACK) * cycle_ps()
+          && ahb.last_end_ps + (3 + COUNT_SLACK) * cycle_ps() < fold_start_ps + 256 * cycle_ps(),
+          "counter_clear: the FOLD_DROPPED write does not lie within the fold clear");
+    counters_read('{REG_FOLD_DROPPED}, "counter_clear: bank 0 from zero, bank 1 at zero");
+    gen_mute = 4'b0011;
+    wait_quiet(4'b0011);
+    counters_read('{REG_FOLD_DROPPED}, "counter_clear: bank 0 quiet after the clear");
+
+    // Bank 1 counts on
+    reg_write(REG_FOLD_CTRL, 32'h0000_01F0);
+    while (now_ps() < ahb.last_end_ps + 258 * cycle_ps()) @(posedge clk_core);
+    counters_read('{REG_FOLD_DROPPED}, "counter_clear: bank 1 counts on");
+    counters_check("counter_clear: FOLD_DROPPED");
+    check(clear_report(fold_dropped_count[0], clear_index, "counter_clear: bank 0") > 0
+          && clear_report(fold_dropped_count[1], clear_index, "counter_clear: bank 1") == 0,
+          "counter_clear: bank 0 has no drop around the saturated clear, or bank 1 has one");
+
+    // LLR_DROPPED, one drop a window
+    gen_saturate = 4'h0;
+    gen_mute = 4'h0;
+    core_wait(100);
+    counters_read('{REG_LLR_DROPPED}, "counter_clear: LLR_DROPPED with the buffer full");
+    llr_first = llr_dropped_count.clear_start_ps.size();
+
+    // A write executes only in every other core cycle, fixed against hclk.
+    // The clears start in each of a window's 10 hclk cycles, then again with
+    // every offset a slot later, which moves the closes by one core cycle.
+    // Closes during the move are taken a cycle off, within COUNT_SLACK.
+    for (int k = 0; k < LLR_CLEARS; k++) begin
+      if (k % 10 == 0) begin
+        if (k > 0) begin
+          counters_check("counter_clear: LLR_DROPPED before the offsets move");
+          for (int i = 0; i < 4; i++) values[i] = offset_value[i] + 256;
+          write_offsets(4'hF, values);
+        end
+        @(posedge hclk);
+        phase_ps = now_ps();
+      end
+      do @(posedge hclk); while (((now_ps() - phase_ps) / (2 * cycle_ps())) % 10 != k % 10);
+      clear_counter(REG_LLR_DROPPED, $sformatf("counter_clear: LLR_DROPPED clear %0d", k));
+      counters_read('{REG_LLR_DROPPED}, $sformatf("counter_clear: LLR_DROPPED clear %0d", k));
+    end
+    clear_counter(REG_LLR_DROPPED, "counter_clear: LLR_DROPPED over 40 windows");
+    core_wait(40 * 20);
+    counters_read('{REG_LLR_DROPPED}, "counter_clear: LLR_DROPPED over 40 windows");
+
+    // Every lane falls BEHIND_SLOTS behind the open windows, which holds the
+    // closes, so that all its events are late. LLR_DROPPED is next cleared
+    // with the closes held, so no read needs the closes from here on.
+    counters_read(every, "counter_clear: before the lanes fall behind");
+    counters_check("counter_clear: LLR_DROPPED");
+    llr_close_limit_ps = now_ps();
+    llr_covered = 0;
+    for (int k = llr_first; k < llr_first + LLR_CLEARS; k++)
+      if (clear_report(llr_dropped_count, k, "counter_clear: LLR_DROPPED") > 0) llr_covered++;
+    $display("counter_clear: %0d of %0d LLR_DROPPED clears may meet a drop in their clearing cycle", llr_covered,
+             LLR_CLEARS);
+    gen_mute = 4'hF;
+    for (int i = 0; i < 4; i++) values[i] = offset_value[i] - 256 * BEHIND_SLOTS;
+    write_offsets(4'hF, values);
+    core_wait(40);
+    reg_read(REG_SYMBOL_COUNT, symbol_before);
+
+    // LANE_LATE clears in late bursts
+    for (int lane = 0; lane < 4; lane++) begin
+      string label;
+      longint count_low;
+      longint count_high;
+      label = $sformatf("counter_clear: LANE_LATE of lane %0d", lane);
+      late_burst(LATE_BURST, first_edge, last_edge);
+      while (lanes.edge_count[lane] <= first_edge[lane] + 16) @(posedge clk_core);
+      clear_counter(lane_reg(REG_LANE_LATE, lane), label);
+      late_clears[lane] = late_count[lane].clear_start_ps.size() - 1;
+
+      // Burst spans the clearing write
+      count_high = entry_read_ps(lane, lanes.edge_time[lane][first_edge[lane]]) + (3 + COUNT_SLACK) * cycle_ps();
+      count_low = entry_read_ps(lane, lanes.edge_time[lane][first_edge[lane]]
+                                      + longint'(real'(LATE_BURST - 1) * lanes.period_ps[lane])) + cycle_ps();
+      $display("%s: late events counted from %0d ps at the latest to %0d ps at the earliest", label, count_high,
+               count_low);
+      check(count_high < ahb.last_start_ps && count_low > ahb.last_end_ps,
+            $sformatf("%s: the burst of late events does not span the clearing write", label));
+      wait_quiet(4'hF);
+      late_ranges_for(first_edge, last_edge);
+
+      // Burst before the oldest window
+      for (int i = 0; i < 4; i++) begin
+        longint raw;
+        raw = 256 * (last_edge[i] + true_k[i] - 1) + 255 + values[i];
+        check(raw < r0 + SYMBOL_RAW * longint'(symbol_before),
+              $sformatf("%s: lane %0d event at raw %0d not before R[%0d] = %0d", label, i, raw, symbol_before,
+                        r0 + SYMBOL_RAW * longint'(symbol_before)));
+      end
+      counters_read(late_all, label);
+    end
+
+    // Quiet clears keep IRQ_STATUS
+    reg_read(REG_IRQ_STATUS, irq_before);
+    check(irq_before[0] && irq_before[2] && irq_before[3],
+          $sformatf("counter_clear: IRQ_STATUS 0x%02h lacks llr_overflow, late_event or fold_drop", irq_before));
+    foreach (every[k]) clear_counter(every[k], "counter_clear: quiet");
+    counters_read(every, "counter_clear: quiet clears");
+    reg_expect(REG_IRQ_STATUS, 32'h1F, irq_before, "counter_clear: IRQ_STATUS after the clears");
+    counters_check("counter_clear: LANE_LATE");
+    for (int lane = 0; lane < 4; lane++)
+      void'(clear_report(late_count[lane], late_clears[lane], $sformatf("counter_clear: lane %0d", lane)));
+
+    // Read-only counters ignore writes
+    for (int i = 0; i < 4; i++) reg_read(lane_reg(REG_LANE_COUNT_A, i), kept[i]);
+    reg_write(REG_SYMBOL_COUNT, $urandom);
+    reg_write(REG_SLIP_COUNT, $urandom);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(lane_reg(REG_LANE_COUNT_A, i), $urandom);
+      reg_write(lane_reg(REG_LANE_COUNT_B, i), $urandom);
+    end
+    reg_expect(REG_SYMBOL_COUNT, 32'hFFFF_FFFF, symbol_before,
+               "counter_clear: SYMBOL_COUNT after a write, closes held");
+    reg_expect(REG_SLIP_COUNT, 32'hFFFF_FFFF, 0, "counter_clear: SLIP_COUNT after a write");
+    for (int i = 0; i < 4; i++)
+      reg_expect(lane_reg(REG_LANE_COUNT_A, i), 32'hFFFF_FFFF, kept[i], "counter_clear: LANE_COUNT_A after a write");
+
+    // Words taken before the hold
+    check_words("counter_clear", 0, 0);
+
+    // Clearing writes in core reset
+    #(($urandom % 7500) / 1000.0);
+    rst_n = 1'b0;
+    model.epoch_end_ps = now_ps();
+    gen_on = 0;
+    for (int i = 0; i < 4; i++) lanes.pending[i].delete();
+    foreach (every[k]) begin
+      ahb.write(every[k], $urandom);
+      check(ahb.last_error && ahb.last_error_shape,
+            $sformatf("counter_clear: write of 0x%03h during rst_n not answered by a two-cycle ERROR", every[k]));
+    end
+    $display("counter_clear: %0d clearing writes during rst_n got ERROR", every.size());
+    #(150.0 + ($urandom % 7500) / 1000.0);
+    rst_n = 1'b1;
+
+    // Write at the second edge after the release
+    ahb.write(REG_LLR_DROPPED, $urandom);
+    check(ahb.last_error && ahb.last_error_shape,
+          "counter_clear: clearing write just after rst_n not answered by ERROR");
+    hclk_wait(2);
+    counters_expect(every, "counter_clear: after rst_n");
+  endtask
+
+  // Read status counters for a batch check, keeping the values
+  task automatic counters_take(input logic [11:0] addresses [$], input string label, output logic [31:0] values [$]);
+    int first;
+    first = counter_reads.size();
+    counters_read(addresses, label);
+    values.delete();
+    foreach (addresses[k]) values.push_back(counter_reads[first + k].value);
+  endtask
+
+  // Read status counters for a batch check, expecting given values
+  task automatic counters_equal(input logic [11:0] addresses [$], input logic [31:0] expected [$], input string label);
+    logic [31:0] values [$];
+    counters_take(addresses, label, values);
+    foreach (addresses[k])
+      check(values[k] === expected[k], $sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h", label, addresses[k],
+                                                  values[k], expected[k]));
+  endtask
+
+  // Keep every lane about a given number of slots behind the open windows,
+  // which holds the closes. A lane gains a slot a cycle on windows that do
+  // not move, so each later call moves the offsets back by the slots gained
+  // since the call before.
+  task automatic keep_behind(input int behind_slots, inout longint last_ps);
+    longint offsets [4];
+    longint slots;
+    slots = (last_ps < 0) ? behind_slots : (now_ps() - last_ps) / cycle_ps();
+    last_ps = now_ps();
+    for (int i = 0; i < 4; i++) offsets[i] = offset_value[i] - 256 * slots;
+    write_offsets(4'hF, offsets);
+  endtask
+
+  // Late burst on every lane, counted in LANE_LATE
+  task automatic late_fill(input int length);
+    longint first_edge [4];
+    longint last_edge [4];
+    late_burst(length, first_edge, last_edge);
+    wait_quiet(4'hF);
+    late_ranges_for(first_edge, last_edge);
+  endtask
+
+  // AHB outputs while hresetn is asserted
+  function automatic void hreset_outputs_check(input string label);
+    check(hreadyout === 1'b1 && hresp === 1'b0 && hrdata === 32'h0 && irq === 1'b0,
+          $sformatf("%s: hreadyout %b hresp %b hrdata 0x%08h irq %b with hresetn asserted", label, hreadyout, hresp,
+                    hrdata, irq));
+  endfunction
+
+  // Show a word write or read to each address during hresetn, one address
+  // phase a cycle, expecting the idle OKAY with zero read data in every cycle
+  task automatic accesses_in_hreset(input logic [11:0] addresses [$], input bit write, input string label);
+    string kind;
+    string check_label;
+    kind = write ? "clearing writes" : "reads";
+    check_label = {label, ", ", kind};
+    foreach (addresses[k]) begin
+      @(posedge hclk);
+      #1;
+      hreset_outputs_check(check_label);
+      ahb.hsel = 1'b1;
+      ahb.haddr = addresses[k];
+      ahb.htrans = 2'b10;
+      ahb.hwrite = write;
+      ahb.hsize = 3'd2;
+      ahb.hwdata = $urandom;
+    end
+
+    // Check the last data phase and two idle cycles
+    @(posedge hclk);
+    #1;
+    hreset_outputs_check(check_label);
+    ahb.go_idle();
+    ahb.hwdata = $urandom;
+    repeat (2) begin
+      @(posedge hclk);
+      #1;
+      hreset_outputs_check(check_label);
+    end
+    $display("%s: %0d %s shown with hresetn asserted", label, addresses.size(), kind);
+  endtask
+
+  // Clearing write to a counter that no event changes, cut short by hresetn
+  // in a given hclk cycle of the transfer. The clear may take effect or not,
+  // but the first access after the release already sees it if it does, so
+  // that read and every later one agree. In cycle 0 hresetn is asserted
+  // before the edge that samples the address phase, so the write never
+  // starts and the count stays.
+  task automatic clear_under_hreset(input logic [11:0] address, input int cycle, input string label,
+                                    output bit cleared);
+    counter_read_t first_read;
+    logic [31:0] count_before;
+    logic [31:0] data;
+    logic [31:0] later [$];
+    longint write_start_ps;
+    bit completed;
+
+    // Read the count
+    reg_read(address, count_before);
+    check(count_before != 0, $sformatf("%s: 0x%03h reads 0 before the write", label, address));
+
+    // Write, asserting hresetn within the given cycle
+    resets_done = 0;
+    fork
+      begin
+        hclk_wait(cycle + 1);
+        #(($urandom % 15000) / 1000.0);
+        hresetn = 1'b0;
+        #(30.0 + ($urandom % 15000) / 1000.0);
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+        resets_done = 1;
+      end
+    join_none
+    ahb.write(address, $urandom);
+    write_start_ps = ahb.last_start_ps;
+    completed = !ahb.last_abort && !ahb.last_error;
+    if (completed) note_write(address, 0);
+    wait (resets_done);
+
+    // Read in the first access after the release
+    okay_transfer(0, address, '0, 1, data, {label, ": first access after hresetn"});
+    cleared = (data === 32'h0);
+    check(data === count_before || cleared,
+          $sformatf("%s: first read after hresetn 0x%08h, neither the count 0x%08h nor 0", label, data, count_before));
+    check(!completed || cleared,
+          $sformatf("%s: write ended with OKAY before hresetn, yet 0x%03h reads 0x%08h", label, address, data));
+    check(cycle > 0 || data === count_before,
+          $sformatf("%s: hresetn met the address phase, yet 0x%03h reads 0x%08h", label, address, data));
+    if (cleared && !completed) note_clear(address, write_start_ps, ahb.last_start_ps);
+    first_read.address = address;
+    first_read.value = data;
+    first_read.start_ps = ahb.last_start_ps;
+    first_read.end_ps = ahb.last_end_ps;
+    first_read.label = {label, ": first access after hresetn"};
+    counter_reads.push_back(first_read);
+    $display("%s: write %s, first read 0x%08h, count before 0x%08h", label,
+             completed ? "completed" : "abandoned", data, count_before);
+
+    // Read again at once and 20 cycles on
+    counters_take('{address}, {label, ": next access"}, later);
+    check(later[0] === data, $sformatf("%s: next read 0x%08h after first read 0x%08h", label, later[0], data));
+    hclk_wait(20);
+    counters_take('{address}, {label, ": 20 cycles on"}, later);
+    check(later[0] === data, $sformatf("%s: read 0x%08h 20 cycles on, first read 0x%08h", label, later[0], data));
+    counters_check(label);
+  endtask
+
+  // Discards in the model's LLR buffer, each of a whole codeword
+  function automatic int model_discards(input string label);
+    foreach (llr_dropped_count.counts[k])
+      check(llr_dropped_count.counts[k].low == CODEWORD_WORDS && llr_dropped_count.counts[k].high == CODEWORD_WORDS,
+            $sformatf("%s: the model drops %0d to %0d words at once, not a whole codeword", label,
+                      llr_dropped_count.counts[k].low, llr_dropped_count.counts[k].high));
+    return llr_dropped_count.counts.size();
+  endfunction
+
+  // LLR_DROPPED across the discard at window w's word, with no clear between
+  task automatic discard_step(input longint w, input int discards, input string label);
+    logic [31:0] values [$];
+    logic [31:0] count_before;
+    longint expected;
+    while (current_window() < w - 4) core_wait(20);
+    counters_take('{REG_LLR_DROPPED}, {label, ": before"}, values);
+    count_before = values[0];
+    while (current_window() < w + 4) core_wait(20);
+    counters_take('{REG_LLR_DROPPED}, {label, ": after"}, values);
+    counters_check(label);
+    expected = longint'(count_before) + CODEWORD_WORDS;
+    if (expected > 64'hFFFF_FFFF) expected = 64'hFFFF_FFFF;
+    check(longint'(values[0]) == expected,
+          $sformatf("%s: LLR_DROPPED %0d after the discard, %0d before", label, values[0], count_before));
+    check(model_discards(label) == discards,
+          $sformatf("%s: the model has %0d discards, the scenario expects %0d", label, llr_dropped_count.counts.size(),
+                    discards));
+  endtask
+
+  // LLR_DROPPED across discards of a whole codeword, 512 words in one cycle,
+  // one of them met by a clear; then the status counters against the AHB
+  // reset: clearing writes on the bus during hresetn alone and during both
+  // resets, and a clearing write cut short by hresetn in each cycle of its
+  // transfer
+  task automatic test_counter_clear_reset();
+    localparam int BEHIND_SLOTS = 1800;
+    localparam int LATE_BURST = 64;
+    localparam int WRITE_CYCLES = 14;
+    logic [11:0] every [$];
+    logic [11:0] reads [$];
+    logic [31:0] counts [$];
+    logic [31:0] values [$];
+    logic [31:0] zeros [$];
+    logic [31:0] data;
+    logic [31:0] symbol_count;
+    longint hold_ps;
+    longint discard_window;
+    longint codeword_ps;
+    longint discard_from_ps;
+    longint discard_to_ps;
+    int stall;
+    int clear_index;
+    int cleared_count;
+    bit cleared;
+    watchdog_ns = 700000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.9, 2.2, 3.7, 6.1);
+    gen_signal = 3;
+    gen_background = 300;
+    gen_spread = 16;
+    every = {REG_LLR_DROPPED, REG_FOLD_DROPPED, late_addresses()};
+    reads = {REG_ID, REG_LLR_DROPPED, lane_reg(REG_LANE_DRIFT, 2)};
+    standard_start(0, 0, 32);
+    wait_symbol(gen_next + 10);
+
+    // Drop fold events with a fold clear under traffic
+    reg_write(REG_FOLD_CTRL, 32'h0000_01F0);
+    while (now_ps() < ahb.last_end_ps + 258 * cycle_ps()) @(posedge clk_core);
+    gen_mute = 4'hF;
+    wait_quiet(4'hF);
+    counters_take('{REG_FOLD_DROPPED}, "counter_clear_reset: fold clear under traffic", values);
+    counters_check("counter_clear_reset: FOLD_DROPPED");
+    check(values[0][15:0] != 0 && values[0][31:16] != 0,
+          $sformatf("counter_clear_reset: FOLD_DROPPED 0x%08h, a bank dropped nothing in the fold clear", values[0]));
+
+    // Stall the decoder with all but the last word of a codeword taken. The
+    // buffer is then full when the codeword after next holds 511 words, and
+    // its last word discards it whole, 512 words in one cycle.
+    stall = ((sink.count() + 4) / CODEWORD_WORDS) * CODEWORD_WORDS + CODEWORD_WORDS - 1;
+    sink.accept_limit = stall;
+    discard_window = longint'(stall) + BUFFER_WORDS;
+    $display("counter_clear_reset: the decoder stops after %0d words, window %0d discards its codeword", stall,
+             discard_window);
+    discard_step(discard_window, 1, "counter_clear_reset: first discard");
+
+    // Aim a clear at the next discard. Lanes and core share one period, so
+    // the closes come every 20 cycles and the discard lies 512 windows on.
+    if (llr_close_low.size() <= discard_window) begin
+      fail("counter_clear_reset: no close time for the discarding window");
+      finish_bench();
+    end
+    codeword_ps = 20 * CODEWORD_WORDS * cycle_ps();
+    discard_from_ps = llr_close_low[discard_window] + codeword_ps;
+    discard_to_ps = llr_close_high[discard_window] + (16 + COUNT_SLACK) * cycle_ps() + codeword_ps;
+    while (now_ps() < (discard_from_ps + discard_to_ps) / 2 - 10 * cycle_ps()) @(posedge clk_core);
+    clear_counter(REG_LLR_DROPPED, "counter_clear_reset: clear at the second discard");
+    clear_index = llr_dropped_count.clear_start_ps.size() - 1;
+    counters_take('{REG_LLR_DROPPED}, "counter_clear_reset: just after the clear", values);
+    counts = values;
+    while (current_window() < discard_window + CODEWORD_WORDS + 4) core_wait(20);
+    counters_take('{REG_LLR_DROPPED}, "counter_clear_reset: after the second discard", values);
+    counters_check("counter_clear_reset: clear at the second discard");
+    check((counts[0] == 0 || counts[0] == CODEWORD_WORDS) && (values[0] == 0 || values[0] == CODEWORD_WORDS)
+          && counts[0] <= values[0],
+          $sformatf("counter_clear_reset: LLR_DROPPED %0d then %0d around a clear at a discard", counts[0], values[0]));
+    check(clear_report(llr_dropped_count, clear_index, "counter_clear_reset: clear at the second discard") > 0,
+          "counter_clear_reset: the clear does not meet the discard's window");
+
+    // Count the third discard
+    discard_step(discard_window + 2 * CODEWORD_WORDS, 2, "counter_clear_reset: third discard");
+
+    // Hold the closes with every lane behind the open windows, so that no
+    // count changes but by the bench's late bursts
+    llr_close_limit_ps = now_ps();
+    hold_ps = -1;
+    keep_behind(BEHIND_SLOTS, hold_ps);
+    core_wait(40);
+    reg_read(REG_SYMBOL_COUNT, symbol_count);
+    late_fill(LATE_BURST);
+    counters_take(every, "counter_clear_reset: before hresetn", counts);
+    counters_check("counter_clear_reset: before hresetn");
+    foreach (every[k])
+      check(counts[k] != 0, $sformatf("counter_clear_reset: 0x%03h reads 0 before hresetn", every[k]));
+
+    // Show clearing writes and reads during hresetn alone
+    @(posedge hclk);
+    #(0.5 + ($urandom % 14000) / 1000.0);
+    hresetn = 1'b0;
+    accesses_in_hreset(every, 1, "counter_clear_reset: hresetn alone");
+    accesses_in_hreset(reads, 0, "counter_clear_reset: hresetn alone");
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    okay_transfer(0, every[0], '0, 1, data, "counter_clear_reset: first access after hresetn alone");
+    check(data === counts[0],
+          $sformatf("counter_clear_reset: LLR_DROPPED 0x%08h at the first access after hresetn, 0x%08h before", data,
+                    counts[0]));
+    counters_equal(every, counts, "counter_clear_reset: after hresetn alone");
+    counters_check("counter_clear_reset: after hresetn alone");
+
+    // Cut clearing writes short by hresetn
+    cleared_count = 0;
+    for (int k = 0; k < WRITE_CYCLES; k++) begin
+      if (k % 4 == 0) begin
+        keep_behind(BEHIND_SLOTS, hold_ps);
+        late_fill(LATE_BURST);
+      end
+      clear_under_hreset(lane_reg(REG_LANE_LATE, k % 4), k,
+                         $sformatf("counter_clear_reset: LANE_LATE of lane %0d, hresetn in cycle %0d", k % 4, k),
+                         cleared);
+      cleared_count += int'(cleared);
+    end
+    clear_under_hreset(REG_FOLD_DROPPED, 3 + int'($urandom % 4), "counter_clear_reset: FOLD_DROPPED under hresetn",
+                       cleared);
+    cleared_count += int'(cleared);
+    clear_under_hreset(REG_LLR_DROPPED, 3 + int'($urandom % 4), "counter_clear_reset: LLR_DROPPED under hresetn",
+                       cleared);
+    cleared_count += int'(cleared);
+    $display("counter_clear_reset: %0d of %0d writes cut short by hresetn cleared their counter", cleared_count,
+             WRITE_CYCLES + 2);
+    reg_expect(REG_SYMBOL_COUNT, 32'hFFFF_FFFF, symbol_count, "counter_clear_reset: SYMBOL_COUNT, closes held");
+
+    // Show clearing writes and reads during both resets, then during hresetn alone
+    @(posedge hclk);
+    #(0.5 + ($urandom % 14000) / 1000.0);
+    hresetn = 1'b0;
+    #(($urandom % 7500) / 1000.0);
+    rst_n = 1'b0;
+    model.epoch_end_ps = now_ps();
+    gen_on = 0;
+    for (int i = 0; i < 4; i++) lanes.pending[i].delete();
+    accesses_in_hreset(every, 1, "counter_clear_reset: both resets");
+    accesses_in_hreset(reads, 0, "counter_clear_reset: both resets");
+    #(150.0 + ($urandom % 7500) / 1000.0);
+    rst_n = 1'b1;
+    accesses_in_hreset(every, 1, "counter_clear_reset: hresetn after rst_n");
+    accesses_in_hreset(reads, 0, "counter_clear_reset: hresetn after rst_n");
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+
+    // Expect zero counts after both resets
+    okay_transfer(0, every[0], '0, 1, data, "counter_clear_reset: first access after both resets");
+    check(data === 32'h0, $sformatf("counter_clear_reset: LLR_DROPPED 0x%08h after both resets", data));
+    foreach (every[k]) zeros.push_back(32'h0);
+    counters_equal(every, zeros, "counter_clear_reset: after both resets");
+    counters_check("counter_clear_reset: after both resets");
+  endtask
+
   // Bench settings that every scenario starts from
   function automatic void bench_defaults();
     gen_on = 0;
@@ -3181,6 +4080,11 @@ module carabid_pcr_tb;
     tx_symbol.delete();
     tx_lanes.delete();
     model = new();
+    llr_dropped_count = new("LLR_DROPPED", 64'hFFFF_FFFF);
+    for (int b = 0; b < 2; b++) fold_dropped_count[b] = new($sformatf("FOLD_DROPPED bank %0d", b), 64'hFFFF);
+    for (int i = 0; i < 4; i++) late_count[i] = new($sformatf("LANE_LATE of lane %0d", i), 64'hFFFF);
+    reset_counters(0);
+    forget_closes();
     watchdog_ns = 400000;
     scenario_start_ns = $realtime;
   endfunction
@@ -3217,7 +4121,8 @@ module carabid_pcr_tb;
   // process's tasks into one function, and one process for all of them
   // takes many minutes to compile.
   int active = -1;
-  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end", "test_mode"};
+  string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end", "test_mode", "counter_clear",
+                     "counter_clear_reset"};
 
   initial begin
     wait (active == 0);
@@ -3330,6 +4235,18 @@ module carabid_pcr_tb;
   initial begin
     wait (active == 18);
     test_test_mode();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 19);
+    test_counter_clear();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 20);
+    test_counter_clear_reset();
     active = -1;
   end
 

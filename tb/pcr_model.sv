@@ -34,7 +34,7 @@ package pcr_model_pkg;
   localparam logic [11:0] REG_LANE_COUNT_B = 12'h05C;
   localparam logic [11:0] FOLD_BANK0 = 12'h800;
   localparam logic [11:0] FOLD_BANK1 = 12'hC00;
-  localparam logic [31:0] ID_VALUE = 32'h5043_5201;
+  localparam logic [31:0] ID_VALUE = 32'h5043_5202;
 
   // Reset value of a register address
   function automatic logic [31:0] reset_value(input logic [11:0] address);
@@ -67,6 +67,14 @@ package pcr_model_pkg;
       REG_FOLD_CTRL: return 32'h0000_00F1;
       default: return 32'h0;
     endcase
+  endfunction
+
+  // Registers cleared by a write
+  function automatic bit clears_on_write(input logic [11:0] address);
+    logic [11:0] word;
+    word = address & 12'hFFC;
+    if (word == REG_LLR_DROPPED || word == REG_FOLD_DROPPED) return 1;
+    return word >= 12'h040 && word < 12'h0C0 && (word & 12'h01C) == (REG_LANE_LATE & 12'h01C);
   endfunction
 
   // Sampled lane word
@@ -103,6 +111,93 @@ package pcr_model_pkg;
     int slot;
     int phase;
   } placed_t;
+
+  // Counter increment in one cycle between two times, with low 0 when it may not happen at all
+  typedef struct {
+    longint start_ps;
+    longint end_ps;
+    longint low;
+    longint high;
+  } count_t;
+
+  // Saturating status counter that rst_n and, from ECO 1, a word write clear.
+  // The clear takes effect in one core cycle between the write's address
+  // phase and its OKAY, and a read samples in one core cycle between its own,
+  // so a read is predicted as the range of values that those two windows and
+  // the increments' own windows allow.
+  class status_counter;
+    string name;
+    longint limit;
+    count_t counts[$];
+    longint clear_start_ps[$];
+    longint clear_end_ps[$];
+
+    function new(string name, longint limit);
+      this.name = name;
+      this.limit = limit;
+    endfunction
+
+    // Core reset as a clear
+    function void reset(longint time_ps);
+      clear(time_ps, time_ps);
+    endfunction
+
+    function void clear(longint start_ps, longint end_ps);
+      clear_start_ps.push_back(start_ps);
+      clear_end_ps.push_back(end_ps);
+    endfunction
+
+    function void add(longint start_ps, longint end_ps, longint low, longint high);
+      count_t count;
+      count.start_ps = start_ps;
+      count.end_ps = end_ps;
+      count.low = low;
+      count.high = high;
+      counts.push_back(count);
+    endfunction
+
+    // Last clear before a read, -1 for none
+    function int clear_before(longint read_start_ps);
+      for (int k = clear_end_ps.size() - 1; k >= 0; k--) if (clear_end_ps[k] <= read_start_ps) return k;
+      return -1;
+    endfunction
+
+    // Start of a read's clear
+    function longint counts_from(longint read_start_ps);
+      int k;
+      k = clear_before(read_start_ps);
+      return (k < 0) ? 0 : clear_start_ps[k];
+    endfunction
+
+    // An increment in the clearing cycle counts from zero, so an increment
+    // counts when its cycle is at or after the clear's and before the read's
+    function void predict(input longint read_start_ps, input longint read_end_ps, output longint low,
+                          output longint high);
+      int k;
+      longint from_start_ps;
+      longint from_end_ps;
+      k = clear_before(read_start_ps);
+      from_start_ps = (k < 0) ? 0 : clear_start_ps[k];
+      from_end_ps = (k < 0) ? 0 : clear_end_ps[k];
+      low = 0;
+      high = 0;
+      foreach (counts[i]) begin
+        if (counts[i].start_ps >= from_end_ps && counts[i].end_ps < read_start_ps) low += counts[i].low;
+        if (counts[i].end_ps >= from_start_ps && counts[i].start_ps <= read_end_ps) high += counts[i].high;
+      end
+      if (low > limit) low = limit;
+      if (high > limit) high = limit;
+    endfunction
+
+    // Increments that may fall in the cycle of clear k
+    function longint meeting_clear(int k);
+      longint total;
+      total = 0;
+      foreach (counts[i])
+        if (counts[i].start_ps <= clear_end_ps[k] && counts[i].end_ps >= clear_start_ps[k]) total += counts[i].high;
+      return total;
+    endfunction
+  endclass
 
   // Saturating add
   function automatic int add_saturate(input int value, input int increment, input int limit);
@@ -244,6 +339,11 @@ package pcr_model_pkg;
     int stale[4];
     int masked[4];
     int late[4];
+    longint late_times[4][$];
+    longint accepted_times[4][$];
+    longint raw_base[];
+    longint progress_base[];
+    longint lane_keys[4][$];
     int edge_ambiguous;
     int track_ambiguous;
     int errors;
@@ -356,37 +456,8 @@ package pcr_model_pkg;
       return trim_after(lane, trims.size() / 4 - 1);
     endfunction
 
-    // Place every event and compute the LLR words of windows 0 to window_count-1
-    function void compute(int window_count);
-      longint lane_keys[4][$];
-      longint raw_base[];
-      longint progress_base[];
-      int position[4];
-      int counts[20];
-      int previous[20];
-      int bin_count[80];
-      int lane_error[4];
-      int trim_value[4];
-      int accumulator_value[4];
-      longint phase_total;
-      int integral_value;
-      int up;
-      int down;
-      longint rounded;
-
-      placed.delete();
-      window_start.delete();
-      expected.delete();
-      delta.delete();
-      phase_sum.delete();
-      integral.delete();
-      slips_up.delete();
-      slips_down.delete();
-      slot_counts.delete();
-      trims.delete();
-      accumulators.delete();
-      edge_ambiguous = 0;
-      track_ambiguous = 0;
+    // Lane checks and late test
+    function void accept();
       raw_base = new[words.size()];
       progress_base = new[words.size()];
       for (int i = 0; i < 4; i++) begin
@@ -394,9 +465,9 @@ package pcr_model_pkg;
         stale[i] = 0;
         masked[i] = 0;
         late[i] = 0;
-        position[i] = 0;
-        trim_value[i] = trim_start[i];
-        accumulator_value[i] = accumulator_start[i];
+        late_times[i].delete();
+        accepted_times[i].delete();
+        lane_keys[i].delete();
       end
 
       // Filter words in lane order of checks
@@ -431,11 +502,49 @@ package pcr_model_pkg;
         progress_base[i] = 256 * (lane_time - MAX_AGE - 1) + offset;
         if (in_late_range(w.lane, w.time_ps) || raw_base[i] + trim_start[w.lane] < r0) begin
           late[w.lane]++;
+          late_times[w.lane].push_back(w.time_ps);
           continue;
         end
+        accepted_times[w.lane].push_back(w.time_ps);
         lane_keys[w.lane].push_back(raw_base[i] * 1048576 + i);
       end
       for (int i = 0; i < 4; i++) lane_keys[i].sort();
+    endfunction
+
+    // Place every event and compute the LLR words of windows 0 to window_count-1
+    function void compute(int window_count);
+      int position[4];
+      int counts[20];
+      int previous[20];
+      int bin_count[80];
+      int lane_error[4];
+      int trim_value[4];
+      int accumulator_value[4];
+      longint phase_total;
+      int integral_value;
+      int up;
+      int down;
+      longint rounded;
+
+      placed.delete();
+      window_start.delete();
+      expected.delete();
+      delta.delete();
+      phase_sum.delete();
+      integral.delete();
+      slips_up.delete();
+      slips_down.delete();
+      slot_counts.delete();
+      trims.delete();
+      accumulators.delete();
+      edge_ambiguous = 0;
+      track_ambiguous = 0;
+      for (int i = 0; i < 4; i++) begin
+        position[i] = 0;
+        trim_value[i] = trim_start[i];
+        accumulator_value[i] = accumulator_start[i];
+      end
+      accept();
 
       // Walk the windows in order
       for (int s = 0; s < 20; s++) previous[s] = 0;
@@ -602,13 +711,16 @@ package pcr_model_pkg;
     endfunction
   endclass
 
-  // LLR buffer: which windows reach the decoder and how many words are dropped
+  // LLR buffer: which windows reach the decoder, how many words are dropped,
+  // and how many of them the arrival of each window's word drops
   function automatic void buffer_model(input longint arrive_ps[$], input longint read_ps[$],
-                                       output longint delivered[$], output longint dropped);
+                                       output longint delivered[$], output longint dropped,
+                                       output longint arrival_drops[$]);
     longint stored[$];
     int read_index;
     longint discard_codeword;
     delivered.delete();
+    arrival_drops.delete();
     dropped = 0;
     read_index = 0;
     discard_codeword = -1;
@@ -625,18 +737,23 @@ package pcr_model_pkg;
       codeword = k / CODEWORD_WORDS;
       if (codeword == discard_codeword) begin
         dropped++;
+        arrival_drops.push_back(1);
         continue;
       end
       if (stored.size() >= BUFFER_WORDS) begin
+        longint discarded;
+        discarded = 1;
         while (stored.size() > 0 && stored[$] / CODEWORD_WORDS == codeword) begin
           void'(stored.pop_back());
-          dropped++;
+          discarded++;
         end
-        dropped++;
+        dropped += discarded;
+        arrival_drops.push_back(discarded);
         discard_codeword = codeword;
         continue;
       end
       stored.push_back(k);
+      arrival_drops.push_back(0);
     end
     while (read_index < read_ps.size() && stored.size() > 0) begin
       delivered.push_back(stored.pop_front());
