@@ -104,10 +104,7 @@ backend-cases: $(BUILD)/$(FINAL).gds
 
 # Sign-off from a clean build: every stage to GDS, sign-off in both modes
 # at both corners, each own check on its own so that one failure hides no
-# other, then the hand-off views. ECO 1 on the released layout, with its
-# own sign-off, checks and views, starts once sign-off has extracted the
-# released layout, and ECO 2 once ECO 1's sign-off has extracted ECO 1's.
-# Both run beside the rest and print their logs at the end.
+# other, then the hand-off views.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # KEEP_BUILD=1 keeps the build folder, so that only the stages whose inputs
 # changed run again.
@@ -117,24 +114,11 @@ signoff:
 	$(if $(KEEP_BUILD),,rm -rf $(BUILD))
 	$(MAKE) --no-print-directory layout
 	@status=0; \
-	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 & release=$$!; \
-	until grep -qE "^[A-Z/]+ +parasitics" $(LOGS)/signoff.log 2>/dev/null || ! kill -0 $$release 2>/dev/null; do \
-	  sleep 10; \
-	done; \
-	$(MAKE) --no-print-directory signoff-eco1 > $(LOGS)/signoff_eco1.log 2>&1 & eco=$$!; \
-	{ until grep -qE "^[A-Z/]+ +parasitics" $(LOGS)/signoff_eco1.log 2>/dev/null || ! kill -0 $$eco 2>/dev/null; do \
-	    sleep 10; \
-	  done; \
-	  $(MAKE) --no-print-directory signoff-eco2; } > $(LOGS)/signoff_eco2.log 2>&1 & eco2=$$!; \
-	wait $$release || status=1; \
+	signoff run signoff/carabid_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	cat $(LOGS)/signoff.log; \
 	for check in backend-checks backend-cases check-floorplan views views-cases; do \
-	  $(MAKE) --no-print-directory ECO1_VIEWS= ECO2_VIEWS= $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	wait $$eco || { echo "signoff: signoff-eco1 FAILED"; status=1; }; \
-	cat $(LOGS)/signoff_eco1.log; \
-	wait $$eco2 || { echo "signoff: signoff-eco2 FAILED"; status=1; }; \
-	cat $(LOGS)/signoff_eco2.log; \
 	exit $$status
 
 # Pin positions for the integration notes, from the final layout
@@ -142,10 +126,9 @@ port-table: $(BUILD)/6_final.odb scripts/port_table.tcl
 	LAYOUT_DB=$< PORT_TABLE=doc/port_positions.rst $(BACKEND_OPENROAD) scripts/port_table.tcl 2>&1 \
 	  | grep -E "^port_table:|Error"
 
-# Spare cell clusters for the integration notes, from the final layout,
-# with the spares that ECO 2 uses
-spare-table: $(BUILD)/6_final.odb build/eco2/eco2_final.odb scripts/spare_table.py
-	LAYOUT_DB=$< ECO_DB=build/eco2/eco2_final.odb ECO_NAME="ECO 2" SPARE_TABLE=doc/spare_cells.rst \
+# Spare cell clusters for the integration notes, from the final layout
+spare-table: $(BUILD)/6_final.odb scripts/spare_table.py
+	LAYOUT_DB=$< SPARE_TABLE=doc/spare_cells.rst \
 	  $(BACKEND_OPENROAD) -python scripts/spare_table.py 2>&1 | grep -E "^spare_table:|Error"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1,
@@ -156,5 +139,3 @@ power-sources: $(BUILD)/6_final.odb
 	  $(BACKEND_OPENROAD) scripts/power_sources.tcl 2>&1 | grep -E "^power_sources:|ERROR"
 
 -include flow/views.mk
--include flow/eco1.mk
--include flow/eco2.mk

@@ -38,14 +38,9 @@ step_fails() {
   fi
 }
 
-# The configurations' items run side by side with the flow. ECO 2's sources
-# are a patch on ECO 1's, so the two ECO steps run in turn.
+# Sign-off's source items run side by side with the flow
 step function signoff run signoff/carabid_pcr.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci-function -j "$threads" &
-{
-  step eco1 bash -c "make --no-print-directory eco1-source && signoff run signoff/carabid_pcr_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j $threads"
-  step eco2 bash -c "make --no-print-directory eco2-source && signoff run signoff/carabid_pcr_eco2.toml --only lock,design,bench --out build/signoff/ci-eco2 -j $threads"
-} &
 
 # Four-state check of the control outputs, and its bad case
 {
@@ -60,7 +55,7 @@ wait
 # Count the steps, and show the end of each failed one's log
 passed=0
 failed=0
-for name in function eco1 eco2 xcheck xcheck-case flow; do
+for name in function xcheck xcheck-case flow; do
   if [ ! -f "build/ci/$name.result" ]; then
     echo "ci: $name left no result"
     failed=$((failed + 1))
