@@ -153,8 +153,10 @@ module ahb_slave (
 
   // Capture the address phase. The request fields have no reset, because the
   // core can still take them for two of its cycles after hresetn drops bus_req.
+  // They also hold while hresetn is low, so that an address phase driven
+  // during the reset cannot change a request that the core is still taking.
   always_ff @(posedge hclk) begin
-    if (state == IDLE && address_phase) begin
+    if (hresetn && state == IDLE && address_phase) begin
       bus_addr  <= haddr;
       bus_write <= hwrite;
     end
@@ -187,7 +189,12 @@ module ahb_slave (
       bus_req && !$past(bus_req) |-> !$past(ack_sync) && $past(core_run);
   endproperty
 
+  property fields_held_in_reset_p;
+    @(posedge hclk) !hresetn |=> $stable(bus_addr) && $stable(bus_write) && $stable(bus_wdata);
+  endproperty
+
   assert property (request_held_p);
   assert property (request_after_release_p);
+  assert property (fields_held_in_reset_p);
 
 endmodule

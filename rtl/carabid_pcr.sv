@@ -81,7 +81,7 @@ module carabid_pcr
   logic         fold_clear;
   logic [79:0]  lane_offset;
   logic [255:0] lane_mask;
-  logic         snapshot_toggle;
+  logic [3:0]   snapshot_toggle;
   logic [3:0]   load_toggle;
 
   // Lanes
@@ -207,7 +207,7 @@ module carabid_pcr
     .mask            (lane_mask[63:0]),
     .load_toggle     (load_toggle[0]),
     .load_ack        (load_ack[0]),
-    .snapshot_toggle (snapshot_toggle),
+    .snapshot_toggle (snapshot_toggle[0]),
     .snapshot_ack    (snapshot_ack[0]),
     .counts          (lane_counts[63:0]),
     .ready           (lane_ready[0])
@@ -293,7 +293,7 @@ module carabid_pcr
     .mask            (lane_mask[127:64]),
     .load_toggle     (load_toggle[1]),
     .load_ack        (load_ack[1]),
-    .snapshot_toggle (snapshot_toggle),
+    .snapshot_toggle (snapshot_toggle[1]),
     .snapshot_ack    (snapshot_ack[1]),
     .counts          (lane_counts[127:64]),
     .ready           (lane_ready[1])
@@ -379,7 +379,7 @@ module carabid_pcr
     .mask            (lane_mask[191:128]),
     .load_toggle     (load_toggle[2]),
     .load_ack        (load_ack[2]),
-    .snapshot_toggle (snapshot_toggle),
+    .snapshot_toggle (snapshot_toggle[2]),
     .snapshot_ack    (snapshot_ack[2]),
     .counts          (lane_counts[191:128]),
     .ready           (lane_ready[2])
@@ -465,7 +465,7 @@ module carabid_pcr
     .mask            (lane_mask[255:192]),
     .load_toggle     (load_toggle[3]),
     .load_ack        (load_ack[3]),
-    .snapshot_toggle (snapshot_toggle),
+    .snapshot_toggle (snapshot_toggle[3]),
     .snapshot_ack    (snapshot_ack[3]),
     .counts          (lane_counts[255:192]),
     .ready           (lane_ready[3])

@@ -33,7 +33,7 @@ module csr (
   output logic         fold_clear,
   output logic [79:0]  lane_offset,
   output logic [255:0] lane_mask,
-  output logic         snapshot_toggle,
+  output logic [3:0]   snapshot_toggle,
   output logic [3:0]   load_toggle,
   input  logic [3:0]   lane_stopped,
   input  logic [3:0]   lane_ready,
@@ -59,7 +59,7 @@ module csr (
   output logic         irq_core
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5043_5202;
+  localparam logic [31:0] BLOCK_ID = 32'h5043_5203;
 
   // Global register word indices (address bits 5:2)
   localparam logic [3:0] REG_ID           = 4'd0;
@@ -389,7 +389,7 @@ module csr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_toggle  <= 1'b0;
+      snapshot_toggle  <= '0;
       snapshot_pending <= '0;
       snapshot_timer   <= '0;
     end else if (!snapshot_busy) begin
@@ -401,13 +401,22 @@ module csr (
     end else begin
       snapshot_timer <= snapshot_timer + 6'd1;
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_ready_sync[lane] && snapshot_ack_sync[lane] == snapshot_toggle) begin
+        if (lane_ready_sync[lane] && snapshot_ack_sync[lane] == snapshot_toggle[lane]) begin
           snapshot_pending[lane] <= 1'b0;
         end
       end
-      // Skip lanes that have not answered in 64 cycles
+
+      // Skip lanes that have not answered in 64 cycles. A skipped lane's
+      // toggle goes back to its acknowledge, so that the lane does not take
+      // the request when its clock returns and the next request is not
+      // read as answered at once.
       if (snapshot_timer == 6'd63) begin
         snapshot_pending <= '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (snapshot_pending[lane]) begin
+            snapshot_toggle[lane] <= snapshot_ack_sync[lane];
+          end
+        end
       end
     end
   end
@@ -417,7 +426,7 @@ module csr (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count_copy[lane] <= '0;
-      end else if (snapshot_pending[lane] && lane_ready_sync[lane] && snapshot_ack_sync[lane] == snapshot_toggle) begin
+      end else if (snapshot_pending[lane] && lane_ready_sync[lane] && snapshot_ack_sync[lane] == snapshot_toggle[lane]) begin
         count_copy[lane] <= lane_counts[64*lane +: 64];
       end
     end
@@ -444,8 +453,15 @@ module csr (
           load_pending[lane] <= 1'b0;
         end
       end
+
+      // Skip lanes as the snapshot does
       if (load_timer == 6'd63) begin
         load_pending <= '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (load_pending[lane]) begin
+            load_toggle[lane] <= load_ack_sync[lane];
+          end
+        end
       end
     end
   end

@@ -53,11 +53,14 @@ module deskew
 
   logic        read_valid;
   logic        read_is_event;
+  logic [19:0] read_stamp;
   logic [19:0] read_raw;
   logic        waiting;
+  logic [19:0] waiting_stamp;
   logic [19:0] waiting_raw;
 
   logic        placing;
+  logic [19:0] judged_stamp;
   logic [19:0] judged_raw;
   logic        judged_event;
   logic [19:0] from_current;
@@ -128,10 +131,12 @@ module deskew
     if (!rst_n) begin
       read_valid    <= 1'b0;
       read_is_event <= 1'b0;
+      read_stamp    <= '0;
       read_raw      <= '0;
     end else if (fifo_pop) begin
       read_valid    <= 1'b1;
       read_is_event <= head_is_event;
+      read_stamp    <= head_stamp;
       read_raw      <= head_raw;
     end else if (!waiting) begin
       read_valid <= 1'b0;
@@ -152,6 +157,7 @@ module deskew
   // Judge the waiting event again, else the entry just read
   assign running      = lane_enable && fifo_ready && !stopped;
   assign placing      = windows_open && running;
+  assign judged_stamp = waiting ? waiting_stamp : read_stamp;
   assign judged_raw   = waiting ? waiting_raw : read_raw;
   assign judged_event = waiting || (read_valid && read_is_event);
 
@@ -174,15 +180,31 @@ module deskew
   assign judge_place = placing && judged_event && (in_current || in_next);
   assign judge_wait  = placing && judged_event && !before_current && !in_current && !in_next;
 
+  // Form a held event's raw time again each cycle from the correction that
+  // the lane's progress uses, so that after an offset or trim step the event
+  // is judged with the same time as the close. The correction of the cycle
+  // before matches the registered progress compare, so no event can fall in
+  // a window in the cycle that the window's close is decided.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting     <= 1'b0;
-      waiting_raw <= '0;
+      waiting       <= 1'b0;
+      waiting_stamp <= '0;
+      waiting_raw   <= '0;
     end else begin
-      waiting     <= judge_wait;
-      waiting_raw <= judged_raw;
+      waiting       <= judge_wait;
+      waiting_stamp <= judged_stamp;
+      waiting_raw   <= judged_stamp + correction;
     end
   end
+
+  // Check the held time against the correction of the cycle before
+  property waiting_raw_p;
+    @(posedge clk) disable iff (!rst_n)
+      waiting && $past(rst_n) |-> waiting_raw == waiting_stamp + $past(correction);
+  endproperty
+
+  assert property (waiting_raw_p)
+    else $error("deskew: held event judged with a stale correction");
 
   // Find the slot and phase in either window, then select. Both are formed
   // before the window compare ends, so the select is the last gate.

@@ -70,9 +70,11 @@ module symbol_timer
   assign start_condition = rx_enable && !windows_open;
   assign first_start = {time_base + START_DELAY, 8'd0};
 
-  // Close when every running lane has passed the window end
+  // Close when every running lane has passed the window end. A close that
+  // meets the fall of rx_enable is not taken, since the windows are not
+  // stepped in that cycle and the half to copy would be the open one.
   assign lanes_passed = (|lane_running) && (&(~lane_running | lane_passed));
-  assign close_condition = windows_open && lanes_passed && (holdoff == 4'd0);
+  assign close_condition = rx_enable && windows_open && lanes_passed && (holdoff == 4'd0);
 
   // Find the earliest end that the next window can have. The loop's step is
   // at least minus half a slot, so events before this point can be placed in
