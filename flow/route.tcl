@@ -79,19 +79,32 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_path_classes $reports/global_route_path_classes_before_repair.txt
 # A repair whose incremental routes meet a crowded spot stops with
 # GRT-0232 although the full routing had no overflow. Its changes stay, the
-# next repair goes on, and the full routing below routes every net again.
-foreach step {
-  {repair_design -slew_margin 20 -cap_margin 10}
-  {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"}
-  {repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_buffer_percent 20}
-} {
-  if {[catch $step message]} {
-    puts "route: [lindex $step 0] stopped: $message"
+# next repair goes on, and the full routing after it routes every net again.
+proc repair_on_global_routes {steps} {
+  foreach step $steps {
+    if {[catch $step message]} {
+      puts "route: [lindex $step 0] stopped: $message"
+    }
   }
+  detailed_placement
+  global_connect
 }
-detailed_placement
-global_connect
+set repair_design_step {repair_design -slew_margin 20 -cap_margin 10}
+set repair_setup_step {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"}
+set repair_hold_step {repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_buffer_percent 20}
+repair_on_global_routes [list $repair_design_step $repair_setup_step $repair_hold_step]
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair.rpt -verbose
+
+# Repair slew and setup once more on the new routes. Nets that the second
+# routing sends round the crowded SRAM channels can come out far longer than
+# before, and one such net left a 4.2 ns slew in the fold unit's channel.
+# Hold waits for the routed repair, because hold buffers in the SRAM
+# channels here overflowed the next global routing.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical_second_routing.txt
+report_path_classes $reports/global_route_path_classes_second_routing.txt
+repair_on_global_routes [list $repair_design_step $repair_setup_step]
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_second.rpt -verbose
 write_db $build/6_1_global_route.odb
 puts "route: written $build/6_1_global_route.odb"
 
