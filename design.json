@@ -86,13 +86,13 @@
     "plusargs": [
       "+test=workload",
       "+test=drift,track_low_signal",
-      "+test=slip,slip_fast,window_end",
+      "+test=slip,slip_fast,window_end,enable_close",
       "+test=backpressure",
       "+test=resets,hreset_edge,test_mode,counter_clear_reset",
-      "+test=reset_min",
-      "+test=lane_stop,enable_dead",
+      "+test=reset_min,hreset_abandon",
+      "+test=lane_stop,enable_dead,skip_pending",
       "+test=fold",
-      "+test=late,depth_stop_burst",
+      "+test=late,depth_stop_burst,offset_step",
       "+test=regs,counter_clear",
       "+test=track_long",
       "+test=restart"

@@ -567,7 +567,7 @@ module carabid_pcr_tb;
   endtask
 
   // Start an epoch: enable the receiver and learn R[0]
-  task automatic enable_rx(input bit track);
+  task automatic enable_rx(input bit track, input bit from_disabled = 0);
     logic [31:0] data;
     longint start_ps;
     longint end_ps;
@@ -591,7 +591,7 @@ module carabid_pcr_tb;
       model.lane_times.push_back(segment);
       model.initial_offset[i] = offset_value[i];
     end
-    reg_write(REG_RX_CTRL, 32'h0000_00F0);
+    if (!from_disabled) reg_write(REG_RX_CTRL, 32'h0000_00F0);
     start_ps = now_ps();
     start_cycle = core_cycles - release_cycle;
     sink.clear();
@@ -887,6 +887,10 @@ module carabid_pcr_tb;
   endtask
 
   // Sustained traffic at the link's rate, every word against the model
+`ifdef LOOP_PROBE
+`include "loop_probe.svh"
+`endif
+
   task automatic test_workload();
     longint first_j;
     longint first_window;
@@ -910,6 +914,9 @@ module carabid_pcr_tb;
     check(rate >= 26.66, $sformatf("throughput %0.3f Mb/s below 26.66", rate));
     check_clean("workload");
     $display("FIGURE cycles %0d", core_cycles);
+`ifdef LOOP_PROBE
+    report_loop_latency(int'(first_window) + 2, int'(first_window) + 398);
+`endif
   endtask
 
   // Align lanes 1 to 3 to lane 0 in absolute time, to a fraction of a slot
@@ -4039,6 +4046,540 @@ module carabid_pcr_tb;
     counters_check("counter_clear_reset: after both resets");
   endtask
 
+  // Drive a word transfer's address phase by hand, leaving hwdata as it is
+  function automatic void show_address(input logic [11:0] address, input bit write);
+    ahb.hsel = 1'b1;
+    ahb.haddr = address;
+    ahb.htrans = 2'b10;
+    ahb.hwrite = write;
+    ahb.hsize = 3'd2;
+  endfunction
+
+  // A write to an unmapped address, abandoned by hresetn fall_ns after the
+  // edge that takes its address phase, while a write address phase to
+  // LANE_OFFSET[0] is shown from the first or second falling edge of hclk
+  // in the reset. hresetn is released at the fourth rising edge after its
+  // fall.
+  task automatic abandoned_write(input real fall_ns, input int reset_cycle, input logic [31:0] write_data,
+                                 input string label);
+    int idle_edge;
+
+    // Address phase, taken at the next edge
+    @(posedge hclk);
+    #1;
+    show_address(12'h0C0, 1);
+    @(posedge hclk);
+    #1;
+    ahb.go_idle();
+    ahb.hwdata = write_data;
+    check(hreadyout === 1'b0, $sformatf("%s: no wait state in the first data-phase cycle", label));
+
+    // hresetn falls within the data phase
+    #(fall_ns - 1.0);
+    hresetn = 1'b0;
+
+    // Write address phase to LANE_OFFSET[0] from a falling edge of hclk
+    repeat (reset_cycle + 1) @(negedge hclk);
+    show_address(lane_reg(REG_LANE_OFFSET, 0), 1);
+    @(posedge hclk);
+    #1;
+    hreset_outputs_check(label);
+    ahb.go_idle();
+
+    // Release at the fourth edge after the fall
+    idle_edge = 1 + int'(fall_ns - 15.0 * $floor(fall_ns / 15.0) >= 7.5) + reset_cycle;
+    repeat (3 - idle_edge) begin
+      @(posedge hclk);
+      #1;
+      hreset_outputs_check(label);
+    end
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+  endtask
+
+  // A read of ID abandoned by hresetn fall_ns after the edge that takes its
+  // address phase, with a write address phase to RX_CTRL at the next edge
+  // and hwdata left at the last write's data
+  task automatic abandoned_read(input real fall_ns, input string label);
+    @(posedge hclk);
+    #1;
+    show_address(REG_ID, 0);
+    @(posedge hclk);
+    if (fall_ns > 1.0) begin
+      #1;
+      ahb.go_idle();
+      #(fall_ns - 1.0);
+    end else begin
+      #(fall_ns);
+      ahb.go_idle();
+    end
+    hresetn = 1'b0;
+    show_address(REG_RX_CTRL, 1);
+    @(posedge hclk);
+    #1;
+    hreset_outputs_check(label);
+    ahb.go_idle();
+
+    // Release at the third edge after the fall
+    @(posedge hclk);
+    #1;
+    hreset_outputs_check(label);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+  endtask
+
+  // Accesses abandoned by hresetn with a transfer shown during the reset,
+  // hresetn falling at 40 points over the first six cycles of the data
+  // phase. Part A: a write to an unmapped address, with a write address
+  // phase to LANE_OFFSET[0] in the first or second cycle of the reset.
+  // Part B: a read of ID, with a write address phase to RX_CTRL at the edge
+  // after the fall. Every access during hresetn is ignored, so the registers
+  // keep their values.
+  task automatic test_hreset_abandon();
+    localparam int FALLS = 40;
+    localparam real DATA_PHASE_NS = 90.0;
+    localparam logic [31:0] OFFSET_KEPT = 32'h0000_0500;
+    localparam logic [31:0] ABANDONED_DATA = 32'h0001_2345;
+    localparam logic [31:0] LEFT_DATA = 32'h0000_0F11;
+    logic [11:0] offset_address;
+    logic [31:0] data;
+    int wrong [2];
+    int wrong_control;
+    watchdog_ns = 200000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.6, 1.8, 3.4, 5.7);
+    power_up();
+    offset_address = lane_reg(REG_LANE_OFFSET, 0);
+
+    // Part A with the receiver running
+    reg_write(REG_RX_CTRL, 32'h0000_00F1);
+    wrong = '{0, 0};
+    data = ~OFFSET_KEPT;
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      for (int p = 0; p < FALLS; p++) begin
+        real fall_ns;
+        string label;
+        fall_ns = 1.0 + (DATA_PHASE_NS - 1.0) * (real'(p) + 0.5) / real'(FALLS);
+        label = $sformatf("hreset_abandon: write, fall at %0.3f ns, transfer in reset cycle %0d", fall_ns, cycle + 1);
+
+        // Write the offset and read it back
+        if (data !== OFFSET_KEPT) begin
+          reg_write(offset_address, OFFSET_KEPT);
+          reg_expect(offset_address, 32'hFFFF_FFFF, OFFSET_KEPT, {label, ": LANE_OFFSET[0] read back"});
+        end
+
+        abandoned_write(fall_ns, cycle, ABANDONED_DATA, label);
+        reg_read(offset_address, data);
+        if (data !== OFFSET_KEPT) begin
+          wrong[cycle]++;
+          fail($sformatf("%s: LANE_OFFSET[0] reads 0x%08h after the release, expected 0x%08h", label, data,
+                         OFFSET_KEPT));
+        end
+      end
+      $display("hreset_abandon: transfer in reset cycle %0d: LANE_OFFSET[0] changed after %0d of %0d falls", cycle + 1,
+               wrong[cycle], FALLS);
+    end
+    reg_expect(12'h0C0, 32'hFFFF_FFFF, 0, "hreset_abandon: unmapped address after the abandoned writes");
+
+    // Part B with the receiver off
+    reg_write(REG_RX_CTRL, 32'h0);
+    reg_expect(REG_RX_CTRL, 32'hFFFF_FFFF, 0, "hreset_abandon: RX_CTRL before the abandoned reads");
+    wrong_control = 0;
+    for (int p = 0; p < FALLS; p++) begin
+      real fall_ns;
+      string label;
+      fall_ns = DATA_PHASE_NS * (real'(p) + 0.5) / real'(FALLS);
+      label = $sformatf("hreset_abandon: ID read, fall at %0.3f ns", fall_ns);
+      reg_write(offset_address, LEFT_DATA);
+      abandoned_read(fall_ns, label);
+      reg_read(REG_RX_CTRL, data);
+      if (data !== 32'h0) begin
+        wrong_control++;
+        fail($sformatf("%s: RX_CTRL reads 0x%08h after the release, expected 0", label, data));
+        reg_write(REG_RX_CTRL, 32'h0);
+      end
+    end
+    $display("hreset_abandon: RX_CTRL changed after %0d of %0d falls in an ID read", wrong_control, FALLS);
+    reg_expect(offset_address, 32'hFFFF_FFFF, LEFT_DATA, "hreset_abandon: LANE_OFFSET[0] after the abandoned reads");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "hreset_abandon: ID after the abandoned reads");
+  endtask
+
+  // Step lane 0's offset ahead by lead slots under traffic and back to its
+  // aligned value after hold cycles, then read SYMBOL_COUNT and lane 0's
+  // LANE_DRIFT twice, settle and settle + watch cycles after the step back.
+  // Returns whether the closes stood still.
+  task automatic offset_excursion(input longint aligned, input int lead, input int hold, input int settle,
+                                  input int watch, input string label, inout logic [31:0] last_count,
+                                  output bit stuck);
+    logic [11:0] address;
+    logic [31:0] count [2];
+    logic [31:0] drift [2];
+    longint back_ps;
+    address = lane_reg(REG_LANE_OFFSET, 0);
+    reg_write(address, 32'((aligned + 256 * lead) & 20'hFFFFF));
+    core_wait(hold);
+    reg_write(address, 32'(aligned & 20'hFFFFF));
+    back_ps = ahb.last_end_ps;
+
+    // Closes and lane 0's progress after the step back
+    for (int k = 0; k < 2; k++) begin
+      while (now_ps() < back_ps + (settle + watch * k) * cycle_ps()) @(posedge clk_core);
+      reg_read(REG_SYMBOL_COUNT, count[k]);
+      reg_read(lane_reg(REG_LANE_DRIFT, 0), drift[k]);
+    end
+    stuck = (count[1] == count[0]);
+    check(count[0] != last_count,
+          $sformatf("%s: SYMBOL_COUNT stayed at %0d from the last repetition to %0d cycles after the step back", label,
+                    count[0], settle));
+    check(!stuck, $sformatf("%s: SYMBOL_COUNT stayed at %0d from %0d to %0d cycles after the step back", label,
+                            count[0], settle, settle + watch));
+    check(drift[1][27:16] != drift[0][27:16],
+          $sformatf("%s: lane 0's lane time stood at 0x%03h from %0d to %0d cycles after the step back", label,
+                    drift[0][27:16], settle, settle + watch));
+    $display("%s: %0d slots ahead for %0d cycles, SYMBOL_COUNT %0d then %0d", label, lead, hold, count[0], count[1]);
+    last_count = count[1];
+  endtask
+
+  // Lane 0's offset steps ahead and back under random traffic on four lanes
+  // at +10 ppm, so that the step back often finds an event waiting at lane
+  // 0's FIFO head for its window: 19 slots three times, 11 slots at 0.25
+  // events a cycle, 8 to 16 slots at 0.2 to 0.4 and 19 slots twice more,
+  // then 300 slots with lane 0 sending in every cycle.
+  // The closes go on, and every lane 0 event is placed, counted late or
+  // counted as overflow. Lane 0 alone is folded in symbol mode, so its
+  // placed events are the sum of the fold bins.
+  task automatic test_offset_step();
+    localparam real LANE_PLUS10_PS = 7499.925;
+    localparam int REPEATS = 10;
+    int leads [REPEATS] = '{19, 19, 19, 11, 8, 12, 10, 16, 19, 19};
+    int rates [REPEATS] = '{250, 300, 250, 250, 200, 400, 300, 300, 400, 250};
+    logic [31:0] count_a [2][4];
+    logic [31:0] count_b [2][4];
+    logic [31:0] late [2];
+    logic [31:0] dropped [2];
+    logic [31:0] last_count;
+    logic [31:0] data;
+    logic [31:0] track [4];
+    longint aligned;
+    longint start_ps;
+    int sent;
+    int placed;
+    int overflow;
+    int counted_late;
+    int repeats_done;
+    int n;
+    bit stuck;
+    watchdog_ns = 200000;
+    set_lanes(LANE_PLUS10_PS, LANE_PLUS10_PS, LANE_PLUS10_PS, LANE_PLUS10_PS, 0.5, 1.9, 3.1, 4.7);
+    standard_start(0, 0, 32, 0);
+    gen_lanes = 4'h0;
+    wait_quiet(4'hF);
+    aligned = offset_value[0];
+
+    // Fold lane 0 alone, and take the counters before the traffic
+    fold_clear(32'h0000_0011);
+    reg_read(REG_FOLD_DROPPED, dropped[0]);
+    reg_read(lane_reg(REG_LANE_LATE, 0), late[0]);
+    snapshot(count_a[0], count_b[0]);
+    reg_read(REG_SYMBOL_COUNT, last_count);
+    start_ps = now_ps();
+
+    // Steps of 8 to 19 slots
+    stuck = 0;
+    repeats_done = 0;
+    for (int r = 0; r < REPEATS && !stuck; r++) begin
+      for (int i = 0; i < 4; i++) lanes.random_permille[i] = rates[r];
+      offset_excursion(aligned, leads[r], 100 + int'($urandom % 301), 100, 200,
+                       $sformatf("offset_step: repetition %0d at %0.2f events a cycle", r, real'(rates[r]) / 1000.0),
+                       last_count, stuck);
+      repeats_done++;
+    end
+
+    // 300 slots ahead with lane 0 sending in every cycle
+    if (!stuck) begin
+      lanes.random_permille[0] = 1000;
+      offset_excursion(aligned, 300, 600, 200, 400, "offset_step: every cycle on lane 0", last_count, stuck);
+    end
+    if (stuck) $display("offset_step: the closes stopped in repetition %0d", repeats_done - 1);
+    else $display("offset_step: the closes went on through %0d repetitions and the step of 300 slots", repeats_done);
+
+    // Let every held event drain
+    for (int i = 0; i < 4; i++) lanes.random_permille[i] = 0;
+    wait_quiet(4'hF);
+    core_wait(200);
+
+    // Account for every lane 0 event
+    snapshot(count_a[1], count_b[1]);
+    reg_read(lane_reg(REG_LANE_LATE, 0), late[1]);
+    reg_read(REG_FOLD_DROPPED, dropped[1]);
+    placed = int'(dropped[1][15:0]) - int'(dropped[0][15:0]);
+    for (int b = 0; b < 160; b++) begin
+      reg_read(fold_bin(0, b), data);
+      placed += int'(data);
+    end
+    sent = 0;
+    foreach (lanes.log_words[k])
+      if (lanes.log_words[k].lane == 0 && lanes.log_words[k].kind == 1 && lanes.log_words[k].time_ps >= start_ps) sent++;
+    overflow = int'(count_b[1][0][31:16]) - int'(count_b[0][0][31:16]);
+    counted_late = int'(late[1][15:0]) - int'(late[0][15:0]);
+    $display("offset_step: lane 0 sent %0d events: %0d placed, %0d late, %0d overflow", sent, placed, counted_late,
+             overflow);
+    check(placed + counted_late + overflow == sent,
+          $sformatf("offset_step: lane 0 sent %0d events, but %0d placed, %0d late and %0d overflow account for %0d",
+                    sent, placed, counted_late, overflow, placed + counted_late + overflow));
+    check(count_a[1][0] == count_a[0][0] && count_b[1][0][15:0] == count_b[0][0][15:0],
+          $sformatf("offset_step: lane 0 counted reserved, stale or masked words (0x%08h 0x%08h)", count_a[1][0],
+                    count_b[1][0]));
+
+    // One LLR word for every close
+    hold_closes(n, track, "offset_step");
+    $display("offset_step: %0d windows closed, %0d LLR words", n, sink.count());
+  endtask
+
+  // A LANE_LOAD or SNAPSHOT request that skips a lane without a clock. It
+  // is busy at once and stays busy for 64 core cycles from the write.
+  task automatic skipped_request(input logic [11:0] address, input logic [31:0] value, input int busy_bit,
+                                 input string label);
+    logic [31:0] data;
+    longint write_start_ps;
+    longint write_end_ps;
+    int reads;
+    reg_write(address, value);
+    write_start_ps = ahb.last_start_ps;
+    write_end_ps = ahb.last_end_ps;
+    reg_read(REG_STATUS, data);
+    check(data[busy_bit] === 1'b1, $sformatf("%s: STATUS bit %0d reads 0 at once after the write", label, busy_bit));
+    $display("%s: STATUS bit %0d reads %0d at once after the write", label, busy_bit, data[busy_bit]);
+
+    // Poll until the skip
+    reads = 0;
+    while (data[busy_bit] === 1'b1 && reads < 16) begin
+      reg_read(REG_STATUS, data);
+      reads++;
+    end
+    check(data[busy_bit] === 1'b0, $sformatf("%s: STATUS bit %0d still set after %0d reads", label, busy_bit, reads));
+    check(ahb.last_end_ps >= write_start_ps + 64 * cycle_ps(),
+          $sformatf("%s: STATUS bit %0d clear %0d cycles after the write began", label, busy_bit,
+                    (ahb.last_end_ps - write_start_ps) / cycle_ps()));
+    check(ahb.last_start_ps <= write_end_ps + 100 * cycle_ps(),
+          $sformatf("%s: STATUS bit %0d still set %0d cycles after the write ended", label, busy_bit,
+                    (ahb.last_start_ps - write_end_ps) / cycle_ps()));
+    $display("%s: STATUS bit %0d read clear %0d cycles after the write began", label, busy_bit,
+             (ahb.last_end_ps - write_start_ps) / cycle_ps());
+  endtask
+
+  // Stop a lane's clock after its next falling edge
+  task automatic stop_lane_clock(input int lane);
+    lanes.running[lane] = 0;
+    @(negedge lane_clk[lane]);
+  endtask
+
+  // Restart a lane's clock on its own grid. Its lane time stood while the
+  // clock was stopped, so its offset, 0 at power-up, moves it on by every
+  // lane cycle missed so far.
+  task automatic restart_lane_clock(input int lane);
+    longint grid;
+    grid = longint'((real'(now_ps()) - lanes.first_edge_ps[lane]) / lanes.period_ps[lane]) + 2;
+    lanes.restart_ps[lane] = lanes.first_edge_ps[lane] + real'(grid) * lanes.period_ps[lane];
+    offset_value[lane] = 256 * (grid - lanes.edge_count[lane]);
+    lanes.running[lane] = 1;
+    core_wait(10);
+    reg_write(lane_reg(REG_LANE_OFFSET, lane), 32'(offset_value[lane] & 20'hFFFFF));
+  endtask
+
+  // A lane's masked count, after one event of every pixel when asked
+  task automatic masked_count(input int lane, input bit send, output int masked);
+    logic [31:0] count_a [4];
+    logic [31:0] count_b [4];
+    longint edge_index;
+    if (send) begin
+      edge_index = lanes.edge_count[lane] + 4;
+      for (int p = 0; p < 64; p++) lanes.push_forced(lane, edge_index + p, {2'b01, 6'(p), 16'd0, 8'd128});
+      wait_quiet(4'(1 << lane));
+    end
+    snapshot(count_a, count_b, 4'hF);
+    masked = int'(count_b[lane][15:0]);
+  endtask
+
+  // LANE_LOAD requests that skip a lane, then its clock returns and the lane
+  // runs again without a reset
+  task automatic skipped_loads(input int lane, input int requests, input logic [63:0] mask, input string label,
+                               output int masked_before, output int masked_after);
+    masked_count(lane, 0, masked_before);
+    stop_lane_clock(lane);
+    core_wait(100);
+    reg_write(lane_reg(REG_LANE_MASK_LO, lane), mask[31:0]);
+    reg_write(lane_reg(REG_LANE_MASK_HI, lane), mask[63:32]);
+    for (int k = 0; k < requests; k++)
+      skipped_request(REG_LANE_LOAD, 32'(1 << lane), 10, $sformatf("%s, LANE_LOAD %0d of %0d", label, k + 1, requests));
+    restart_lane_clock(lane);
+    reg_write(REG_RX_CTRL, rx_ctrl & ~(32'h10 << lane));
+    reg_write(REG_RX_CTRL, rx_ctrl | (32'h10 << lane));
+    masked_count(lane, 1, masked_after);
+    $display("%s: lane %0d masked %0d of 64 pixels after its clock returned", label, lane, masked_after - masked_before);
+  endtask
+
+  // SNAPSHOT requests that skip a lane whose counters moved since its last
+  // snapshot, then its clock returns. The lane's snapshot must stay.
+  task automatic skipped_snapshots(input int lane, input int requests, input logic [31:0] kept_a,
+                                   input logic [31:0] kept_b, input string label);
+    logic [31:0] data [2];
+    longint edge_index;
+    edge_index = lanes.edge_count[lane] + 4;
+    for (int k = 0; k < requests; k++) lanes.push_forced(lane, edge_index + k, {2'b10, 30'h0});
+    wait_quiet(4'(1 << lane));
+    stop_lane_clock(lane);
+    core_wait(100);
+    for (int k = 0; k < requests; k++) begin
+      skipped_request(REG_SNAPSHOT, 32'h1, 9, $sformatf("%s, SNAPSHOT %0d of %0d", label, k + 1, requests));
+      reg_expect(lane_reg(REG_LANE_COUNT_A, lane), 32'hFFFF_FFFF, kept_a, {label, ": LANE_COUNT_A of the skipped lane"});
+    end
+    restart_lane_clock(lane);
+    core_wait(100);
+    reg_read(lane_reg(REG_LANE_COUNT_A, lane), data[0]);
+    reg_read(lane_reg(REG_LANE_COUNT_B, lane), data[1]);
+    check(data[0] == kept_a && data[1] == kept_b,
+          $sformatf("%s: lane %0d snapshot 0x%08h 0x%08h after its clock returned, kept 0x%08h 0x%08h", label, lane,
+                    data[0], data[1], kept_a, kept_b));
+    $display("%s: lane %0d kept its snapshot 0x%08h 0x%08h through %0d skips", label, lane, data[0], data[1], requests);
+  endtask
+
+  // Lane 1's clock stops under LANE_LOAD and SNAPSHOT requests, odd and
+  // even numbers of them in a row. Every request is busy until it skips
+  // the lane, the lane keeps its zero mask and its old snapshot when its
+  // clock returns, and a request with the clock running then takes effect.
+  task automatic test_skip_pending();
+    localparam int LANE = 1;
+    localparam logic [63:0] PATTERN = 64'hFFFF_0000_0000_FFFF;
+    logic [31:0] count_a [4];
+    logic [31:0] count_b [4];
+    int masked [2];
+    watchdog_ns = 200000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.7, 2.4, 3.9, 5.6);
+    power_up();
+    reg_write(REG_RX_CTRL, 32'h0000_00F1);
+
+    // Zero mask, loaded with the clock running
+    reg_write(lane_reg(REG_LANE_MASK_LO, LANE), 32'h0);
+    reg_write(lane_reg(REG_LANE_MASK_HI, LANE), 32'h0);
+    reg_write(REG_LANE_LOAD, 32'(1 << LANE));
+    wait_status(10, 0, 10, "skip_pending: first LANE_LOAD");
+
+    // Five loads, then four: the lane keeps its zero mask
+    skipped_loads(LANE, 5, 64'hFFFF_FFFF_FFFF_FFFF, "skip_pending: five loads", masked[0], masked[1]);
+    check(masked[1] == masked[0], $sformatf("skip_pending: lane 1 masked %0d events after five skipped loads",
+                                            masked[1] - masked[0]));
+    skipped_loads(LANE, 4, PATTERN, "skip_pending: four loads", masked[0], masked[1]);
+    check(masked[1] == masked[0], $sformatf("skip_pending: lane 1 masked %0d events after four skipped loads",
+                                            masked[1] - masked[0]));
+
+    // A load with the clock running takes the new mask
+    reg_write(REG_LANE_LOAD, 32'(1 << LANE));
+    wait_status(10, 0, 10, "skip_pending: LANE_LOAD with the clock running");
+    masked[0] = masked[1];
+    masked_count(LANE, 1, masked[1]);
+    check(masked[1] - masked[0] == 32, $sformatf("skip_pending: lane 1 masked %0d of 64 pixels after a load of 32",
+                                                 masked[1] - masked[0]));
+
+    // Three snapshots, then two: the lane keeps its old snapshot
+    snapshot(count_a, count_b, 4'hF);
+    skipped_snapshots(LANE, 3, count_a[LANE], count_b[LANE], "skip_pending: three snapshots");
+    skipped_snapshots(LANE, 2, count_a[LANE], count_b[LANE], "skip_pending: two snapshots");
+
+    // A snapshot with the clock running takes the five reserved words
+    snapshot(count_a, count_b, 4'hF);
+    check(count_a[LANE][15:0] == 16'd5, $sformatf("skip_pending: lane 1 reserved count %0d, expected 5",
+                                                  count_a[LANE][15:0]));
+    check(count_b[LANE][15:0] == 16'(masked[1]), $sformatf("skip_pending: lane 1 masked count %0d, expected %0d",
+                                                         count_b[LANE][15:0], masked[1]));
+  endtask
+
+  // One epoch of random traffic whose enable falls lead core cycles after
+  // the time base of its start, near its first close. The epoch starts with
+  // the lanes quiet and RX_CTRL at 0xF0. Returns the windows closed.
+  task automatic enable_fall(input int lead, input string label, output int closed);
+    logic [31:0] data;
+    longint target;
+    longint fall_start_ps;
+    longint fall_end_ps;
+    int fewest;
+    int most;
+
+    // Enable rises, then traffic with an event at each lane's first close threshold
+    lanes.log_words.delete();
+    enable_rx(0, 1);
+    for (int i = 0; i < 4; i++) begin
+      longint threshold;
+      threshold = ((r0 + SYMBOL_RAW - offset_value[i] + 255) >>> 8) + MAX_AGE + 1;
+      lanes.push_forced(i, threshold - true_k[i], {2'b01, 6'($urandom % 64), 16'($urandom % (MAX_AGE + 1)),
+                                                   8'($urandom % 256)});
+      lanes.random_permille[i] = 300;
+    end
+
+    // Enable falls
+    target = release_cycle + r0 / 256 - 32 + lead;
+    while (core_cycles < target) @(posedge clk_core);
+    reg_write(REG_RX_CTRL, 32'h0000_00F0);
+    fall_start_ps = ahb.last_start_ps;
+    fall_end_ps = ahb.last_end_ps;
+    model.epoch_end_ps = fall_end_ps;
+    for (int i = 0; i < 4; i++) lanes.random_permille[i] = 0;
+
+    // One word for every close, each from its own window's events
+    core_wait(24);
+    reg_read(REG_SYMBOL_COUNT, data);
+    closed = int'(data);
+    check(sink.count() == closed, $sformatf("%s: %0d LLR words for %0d closed windows", label, sink.count(), closed));
+    check_words(label, 0, 0);
+    refresh_llr(now_ps());
+    closes_before_fall(llr_close_low, llr_close_high, fall_start_ps, fall_end_ps, fewest, most);
+    check(closed >= fewest && closed <= most,
+          $sformatf("%s: %0d windows closed, the model gives %0d to %0d before enable fell", label, closed, fewest, most));
+    $display("%s: %0d windows closed, model %0d to %0d", label, closed, fewest, most);
+  endtask
+
+  // RX_CTRL.enable falls at every other core cycle around the first close
+  // of an epoch, under random traffic on four lanes with llr_ready high.
+  // Every lane sends an event at the edge whose entry first meets the close
+  // condition, which fixes the close's cycle. An AHB write lands in core
+  // cycles of one parity against the enable's rise, so the sweep runs with
+  // the lanes as aligned and again one slot later, which moves the close by
+  // one cycle. A close decided in the cycle in which enable falls is not
+  // taken, so every word is its own window's and SYMBOL_COUNT equals the
+  // words.
+  task automatic test_enable_close();
+    localparam int SWEEP = 11;
+    longint values [4];
+    int closed;
+    int first_lead [2];
+    watchdog_ns = 200000;
+    set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.4, 2.3, 3.6, 5.5);
+    standard_start(0, 0, 32, 0);
+    gen_lanes = 4'h0;
+    wait_quiet(4'hF);
+    reg_write(REG_RX_CTRL, 32'h0000_00F0);
+
+    // Sweep the fall over 22 core cycles, then with every lane a slot later
+    for (int shift = 0; shift < 2; shift++) begin
+      if (shift > 0) begin
+        for (int i = 0; i < 4; i++) values[i] = offset_value[i] + 256;
+        write_offsets(4'hF, values);
+      end
+      first_lead[shift] = -1;
+      for (int k = 0; k < SWEEP; k++) begin
+        int lead;
+        lead = 58 + 2 * k;
+        enable_fall(lead, $sformatf("enable_close: lanes %0d slot later, fall at lead %0d", shift, lead), closed);
+        if (closed > 0 && first_lead[shift] < 0) first_lead[shift] = lead;
+      end
+      check(first_lead[shift] > 58,
+            $sformatf("enable_close: lanes %0d slot later, the sweep did not straddle the first close (first taken at lead %0d)",
+                      shift, first_lead[shift]));
+      $display("enable_close: lanes %0d slot later, the first close taken from lead %0d", shift, first_lead[shift]);
+    end
+  endtask
+
   // Bench settings that every scenario starts from
   function automatic void bench_defaults();
     gen_on = 0;
@@ -4122,7 +4663,7 @@ module carabid_pcr_tb;
   // takes many minutes to compile.
   int active = -1;
   string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end", "test_mode", "counter_clear",
-                     "counter_clear_reset"};
+                     "counter_clear_reset", "hreset_abandon", "offset_step", "skip_pending", "enable_close"};
 
   initial begin
     wait (active == 0);
@@ -4247,6 +4788,30 @@ module carabid_pcr_tb;
   initial begin
     wait (active == 20);
     test_counter_clear_reset();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 21);
+    test_hreset_abandon();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 22);
+    test_offset_step();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 23);
+    test_skip_pending();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 24);
+    test_enable_close();
     active = -1;
   end
 

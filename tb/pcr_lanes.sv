@@ -47,6 +47,7 @@ module pcr_lanes
   forced_t forced [4][$];
   lane_word_t log_words[$];
   bit stale_allowed [4];
+  int random_permille [4];
   bit idle_noise;
   int errors;
   string first_error;
@@ -65,6 +66,7 @@ module pcr_lanes
       running[i] = 1;
       edge_count[i] = 0;
       stale_allowed[i] = 0;
+      random_permille[i] = 0;
     end
   end
 
@@ -127,13 +129,15 @@ module pcr_lanes
       timed[i].delete();
       forced[i].delete();
       stale_allowed[i] = 0;
+      random_permille[i] = 0;
       period_ps[i] = 7500.0;
       lane_data[i] = '0;
     end
   endfunction
 
   function automatic bit quiet(int lane);
-    return pending[lane].size() == 0 && timed[lane].size() == 0 && forced[lane].size() == 0;
+    return pending[lane].size() == 0 && timed[lane].size() == 0 && forced[lane].size() == 0
+        && random_permille[lane] == 0;
   endfunction
 
   // Record the sampled word and convert timed photons that have passed
@@ -192,6 +196,10 @@ module pcr_lanes
         note_error($sformatf("lane %0d backlog: coarse %0d at edge_index %0d", lane, coarse, next_edge));
       return {2'b01, 6'(p.pixel), 16'(coarse), 8'(p.fine)};
     end
+
+    // Random traffic: any pixel, coarse 0 to MAX_AGE, any fine code
+    if (random_permille[lane] > 0 && int'($urandom % 1000) < random_permille[lane])
+      return {2'b01, 6'($urandom % 64), 16'($urandom % (MAX_AGE + 1)), 8'($urandom % 256)};
     if (idle_noise) return {2'b00, 30'($urandom)};
     return '0;
   endfunction

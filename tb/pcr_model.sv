@@ -34,7 +34,7 @@ package pcr_model_pkg;
   localparam logic [11:0] REG_LANE_COUNT_B = 12'h05C;
   localparam logic [11:0] FOLD_BANK0 = 12'h800;
   localparam logic [11:0] FOLD_BANK1 = 12'hC00;
-  localparam logic [31:0] ID_VALUE = 32'h5043_5202;
+  localparam logic [31:0] ID_VALUE = 32'h5043_5203;
 
   // Reset value of a register address
   function automatic logic [31:0] reset_value(input logic [11:0] address);
@@ -710,6 +710,22 @@ package pcr_model_pkg;
       end
     endfunction
   endclass
+
+  // Windows of an epoch that close before RX_CTRL.enable falls, from each
+  // close's earliest and latest time. A close decided in the cycle in which
+  // the write clears enable is not taken, so a close counts surely when it
+  // comes before the write's address phase and possibly when it comes
+  // before its OKAY.
+  function automatic void closes_before_fall(input longint close_low[$], input longint close_high[$],
+                                             input longint fall_start_ps, input longint fall_end_ps,
+                                             output int fewest, output int most);
+    fewest = 0;
+    most = 0;
+    foreach (close_low[k]) begin
+      if (close_high[k] < fall_start_ps && fewest == k) fewest++;
+      if (close_low[k] < fall_end_ps && most == k) most++;
+    end
+  endfunction
 
   // LLR buffer: which windows reach the decoder, how many words are dropped,
   // and how many of them the arrival of each window's word drops

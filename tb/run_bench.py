@@ -25,6 +25,8 @@ def parse_arguments():
                         help="start every variable at a random value (+verilator+rand+reset+2) instead of zero")
     parser.add_argument("--optimize", default="-O0", help="C++ optimization; -O1 builds about ten times slower")
     parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for one run")
+    parser.add_argument("--define", action="append", default=[],
+                        help="a macro for the bench, such as LOOP_PROBE (the RTL-only probe of the loop's latency)")
     parser.add_argument("runs", nargs="*", help="run names such as slip_fast (default: every run)")
     return parser.parse_args()
 
@@ -68,6 +70,7 @@ def build(design, arguments, build_folder):
                "-MAKEFLAGS", f"OPT_FAST={arguments.optimize} OPT_GLOBAL={arguments.optimize}", f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}"]
     if arguments.depth is not None:
         command.append(f"-DBENCH_FIFO_DEPTH={arguments.depth}")
+    command += [f"-D{name}" for name in arguments.define]
     command += kit_models() + design_files(design, arguments.rtl) + [str(ROOT / name) for name in bench["files"]]
     (build_folder / "build.cmd").write_text(" ".join(command) + "\n")
     print(f"bench: building in {build_folder}" + (f" at FIFO_DEPTH {arguments.depth}" if arguments.depth else ""))
