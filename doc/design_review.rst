@@ -83,11 +83,15 @@ specification and the register map with its reset and ECO sections.
      - ``slip``, ``lane_stop``
    * - 8
      - The loop's 8 cycles counted from the end of a symbol's last slot
-       cannot be met, since the close comes 20 or more cycles later.
+       cannot be met, since the close comes 24 to 28 cycles later.
      - serious
-     - No change: the 8 cycles count from the close. The plan states the
-       latency from a slot's end to its close.
-     - ``late`` (measured), assertion in ``sync_loop``
+     - Not met, and listed as a miss: the correction reaches the deskew
+       stages 30 to 34 cycles after the last slot ends and first moves
+       symbol ``m+3``, because the window closes only once every lane's
+       entries past the slot have crossed. The step itself takes 6 cycles
+       from the close, within the window schedule's 8.
+     - ``late`` (measured), bench probe of the loop, assertion in
+       ``symbol_timer``
    * - 9
      - An AHB read of a fold bin in the cycle of that bin's write returns
        undefined data.

@@ -234,7 +234,8 @@ taken modulo 2\ :sup:`20`, so an offset or a trim stands for either sign, and
 an offset can align a lane however far its time has drifted from the time
 base. The deskew stage adds ``LANE_OFFSET`` and ``track`` in a register ahead
 of the stamp, so the first entry to use a change of either is one read in the
-cycle after the change.
+cycle after the change. An event that waits at the head is judged again in
+every cycle with the values then in force.
 
 All time arithmetic is modulo 2\ :sup:`20`. Where this page compares two
 times, in the window bounds and in the close condition alike, ``a >= b``
@@ -277,7 +278,9 @@ running lane's deskew stage looks at its FIFO head in order:
 - an event in window ``m`` or ``m+1`` is read and placed in that window's
   slot and quarter.
 - an event at or after the end of window ``m+1`` waits at the head of the
-  FIFO until its window opens.
+  FIFO until its window opens. After a step of ``LANE_OFFSET`` or ``track``
+  it is judged with the new value, so it may then be placed, late or still
+  waiting.
 
 Each lane places at most one event per cycle.
 
@@ -298,7 +301,11 @@ With no running lane, no window closes.
 
 While ``RX_CTRL.enable`` is 0 no window is open: every running lane's entries
 are read and discarded without a count, both histogram halves are cleared, and
-the loop's ``P`` and ``I`` are held at 0. When ``enable`` rises the symbol
+the loop's ``P`` and ``I`` are held at 0. A close that would be decided in the
+cycle in which ``enable`` falls is not taken, as if ``enable`` had fallen a
+cycle earlier: no word is written and ``SYMBOL_COUNT`` does not count it. If
+``enable`` falls within 8 cycles after a close, that close's step and its slip
+count may be lost. When ``enable`` rises the symbol
 count restarts at 0. If the LLR buffer holds part of a codeword then, the
 words of it that the link has not yet shown are discarded as on an overflow
 and counted in ``LLR_DROPPED``, so the next codeword starts whole. A word
@@ -315,7 +322,7 @@ reset, and it is not stopped.
 
 A lane is in reset while its FIFO's read side is not ready. That starts in the
 first cycle in which ``RX_CTRL.lane_reset[i]`` reads 1, or with ``rst_n``, and
-ends 2 lane cycles (the lane's reset synchronizer) and then 2 to 3
+ends 2 to 3 lane cycles (the lane's reset synchronizer) and then 2 to 3
 ``clk_core`` cycles (the FIFO's synchronizer) after ``lane_reset[i]`` reads 0
 again. A lane without a clock stays in reset until its clock returns. The lane
 time is loaded 4 lane cycles after the lane's reset synchronizer releases, and
@@ -420,7 +427,8 @@ For a closed window, ``n[s]`` is the sum of slot ``s``'s four bins (0 to 124).
 
    dead[s] = n[s-1] + ... + n[s-D]     (slots before 0 are the previous
                                          closed window's slots 19, 18, ...;
-                                         zero for the first window)
+                                         zero for window 0 after every
+                                         rise of enable)
    live[s] = max(A - dead[s], 1)
    R(L)    = floor(65536 / L)          (for L of 1 to 256)
    c[s]    = floor(n[s] * A * R(live[s]) / 65536)
@@ -434,7 +442,9 @@ For each bit ``b`` of 0 to 3::
 A positive LLR means that bit 0 is more likely. The LLR word is
 ``{LLR[3], LLR[2], LLR[1], LLR[0]}`` with ``LLR[0]`` in bits 7:0, two's
 complement. One word is written to the LLR buffer for every closed window,
-within 16 cycles of its close.
+within 16 cycles of its close. On an idle link the word appears on
+``llr_valid`` 20 cycles after the close, 44 to 48 cycles after the end of the
+window's last slot.
 
 Slot synchronization
 --------------------
@@ -463,7 +473,8 @@ modulo 256. Each time it changes, the symbol at that boundary is one slot
 longer or shorter in the time of ``clk_core``, and ``SLIP_COUNT`` counts it
 (up when it grows by one, including the wrap of ``P``). While the loop is
 disabled, ``I`` is held at 0. The new step is in all four deskew stages within 8 cycles
-of the close.
+of the close. At each close ``I`` changes two cycles before ``P``, so a read
+can return the new ``I`` with the previous ``P``.
 
 Lane tracking
 ~~~~~~~~~~~~~
@@ -500,6 +511,7 @@ that applies, with ``TRACK_THRESHOLD`` from ``LOOP_CTRL.track_threshold``
 ``acc[i]`` is a signed 16-bit value, and ``sat16`` saturates the sum at
 -32,768 and 32,767. The remainder is kept, so the trim moves by one at most
 per close, and at every close while ``d[i]`` stays at the threshold or beyond.
+The trim and ``LANE_TRACK`` change within 8 cycles of the close.
 One unit is 1/256 slot. A step moves no event by more than 29 ps, so it needs
 no common boundary. The trim is a 20-bit value that wraps modulo
 2\ :sup:`20` and applies as `Raw event time`_ describes. ``LANE_TRACK`` reads
@@ -525,7 +537,8 @@ A lane that meets it follows within a quarter slot. A lower threshold follows
 more closely but lets photon noise move the trim more. The reset value of 32
 suits four running lanes with at least 8.2 signal photons per lane per symbol.
 Four lanes with 4 photons each need 15 or less. With one running lane, ``d``
-is 0 and the trim does not move.
+is 0, so the trim moves only while ``acc`` is at or beyond the threshold, and
+at every close with a threshold of 0.
 
 Folded histogram
 ----------------
@@ -601,7 +614,8 @@ Resets
    * - ``hresetn``
      - 2 ``hclk`` cycles (30 ns)
      - the AHB slave only. An access in progress is abandoned; the core
-       completes or ignores it and the bridge returns to idle.
+       completes it at its own address and direction or ignores it, and the
+       bridge returns to idle.
    * - ``RX_CTRL.lane_reset[i]``
      - written 1, then 0 (at least 4 ``clk_core`` cycles apart)
      - lane ``i``'s receiver, both sides of its FIFO, and its trim and
@@ -628,19 +642,21 @@ because the ``lane_reset`` flops lie on the scan chains and must not reset
 the lanes while they shift. The receiver keeps its lane time and counts, so
 ``STATUS.lane_ready`` stays 1.
 
-The first access after any reset ends is served normally. The AHB side sees
-the end of ``rst_n`` through its own synchronizer: an address phase at the
-first or second rising edge of ``hclk`` after ``rst_n`` rises still gets ERROR,
-and from the third edge on accesses are served.
+After ``hresetn`` or a lane reset ends, the first access is served normally.
+The AHB side sees the end of ``rst_n`` through a two-flop synchronizer, and a
+release just before an edge of ``hclk`` can be seen one edge later. After
+``rst_n`` rises, an address phase at the first or second rising edge of
+``hclk`` gets ERROR, one at the third gets ERROR or is served, and from the
+fourth edge on accesses are served.
 
 AHB-Lite slave
 --------------
 
 The slave answers word accesses (``hsize`` 2) with ``htrans`` NONSEQ or SEQ
 and ``hsel`` high while ``hready`` is high. Any other ``hsize`` gets an ERROR
-response. IDLE and BUSY get a zero-wait OKAY. Register accesses cross to the
-core through a four-phase request and acknowledge, so each takes between 6 and
-12 ``hclk`` cycles of wait states. Reads of unmapped addresses return 0 and
+response. IDLE and BUSY get a zero-wait OKAY. Every word access, unmapped
+addresses included, crosses to the core through a four-phase request and
+acknowledge, so each takes between 6 and 12 ``hclk`` cycles of wait states. Reads of unmapped addresses return 0 and
 writes to them, or to read-only registers, are ignored, both with OKAY. The
 ERROR response is the usual two cycles (``hreadyout`` 0 then 1, ``hresp``
 high in both).
@@ -664,7 +680,7 @@ Addresses are byte addresses on ``haddr[11:0]``; bits 1:0 are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5043_5202 (ECO 2)
+     - 0x5043_5203
      - 31:8 block identifier (0x504352); 7:0 version
    * - 0x004
      - ``RX_CTRL``
@@ -802,15 +818,19 @@ Addresses are byte addresses on ``haddr[11:0]``; bits 1:0 are ignored.
 The lane counters live in the lane's clock. They are 16-bit saturating and
 cleared only by the lane's reset. A write to ``SNAPSHOT`` sets
 ``STATUS.snapshot_busy`` until all four lanes have copied them, which takes
-a few ``clk_core`` cycles when every lane is clocked (a lane that
-is in reset or has no clock is skipped after 64 ``clk_core`` cycles and keeps
-its old snapshot). ``LANE_LOAD`` works the same way with ``load_busy``; a
-lane's mask is all zeros after its reset. A write to ``SNAPSHOT`` or
+a few ``clk_core`` cycles when every lane is clocked. A lane that is in reset
+or has no clock is skipped after 64 ``clk_core`` cycles and keeps its old
+snapshot. Every request waits the full 64 cycles before it skips a lane, and a
+skipped lane takes no part of the request when its clock returns.
+``LANE_LOAD`` works the same way with ``load_busy``: a skipped lane keeps its
+old mask until the next ``LANE_LOAD``, and a lane's mask is all zeros after
+its reset. A write to ``SNAPSHOT`` or
 ``LANE_LOAD`` while its busy flag is set is ignored, and so is a write to a
 lane's ``LANE_MASK_LO`` or ``LANE_MASK_HI`` while that lane's load is pending.
 Reads of ``LANE_COUNT_A`` and ``LANE_COUNT_B`` return the last completed
 snapshot. ``LANE_LATE`` counts in ``clk_core``. ``IRQ_STATUS.lane_stopped`` is
-set when a lane becomes stopped.
+set when a lane becomes stopped. Bits outside the listed fields read 0 and
+ignore writes, and the write-only registers read 0.
 
 Clearing the status counters (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,11 +879,12 @@ the same count. Where every lane's count is 0, the test cannot tell. The
 version field of ``ID`` marks parts from ECO 2 on, as described in the next
 section.
 
-Version field of ID (ECO 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Version field of ID
+~~~~~~~~~~~~~~~~~~~
 
 ``ID`` holds the block identifier in bits 31:8 and the version in bits 7:0.
-ECO 2 changes the version and nothing else in the register map.
+This document describes version 3. The register map is the same in every
+version.
 
 .. list-table::
    :header-rows: 1
@@ -884,12 +905,18 @@ ECO 2 changes the version and nothing else in the register map.
      - 0x5043_5202
      - 2
      - yes
+   * - 1.6
+     - 0x5043_5203
+     - 3
+     - yes
 
-Software checks bits 31:8 for the identifier first. A version of 2 means
-that the part clears ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` on a
-write. A version of 1 may be release 1.3 or 1.4, and software then uses the
-write-and-read test above. A version that the table does not list is not
-described here, and software treats it as version 1.
+Software checks bits 31:8 for the identifier first. A version of 2 or more
+means that the part clears ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE``
+on a write. A version of 1 may be release 1.3 or 1.4, and software then uses
+the write-and-read test above. Parts of versions 1 and 2 differ from this
+document where the integration notes list their faults. A version that the
+table does not list is not described here, and software treats it as
+version 1.
 
 Where requests meet
 -------------------
@@ -934,6 +961,19 @@ Where requests meet
        on from there
    * - the same, in reset (ECO 1)
      - a clearing write while ``rst_n`` is asserted (and ``hresetn`` is
-       not), or within the two ``hclk`` edges after its release
-     - the write gets ERROR and changes nothing; the counters read 0 after
-       the reset
+       not), or with its address phase at one of the first three rising
+       edges of ``hclk`` after the release
+     - the write gets ERROR and changes nothing (at the third edge it may
+       instead be served); the counters read 0 after the reset
+   * - ``RX_CTRL.enable`` and a close
+     - ``enable`` falling in the cycle in which a close is decided
+     - the close is not taken: no word, and ``SYMBOL_COUNT`` does not count it
+   * - ``LOOP_CTRL`` and a close's step
+     - a ``LOOP_CTRL`` write landing within 8 cycles after a close
+     - that close's step may take each field (``enable``, ``kp_shift``,
+       ``ki_shift``) from the old value or the new
+   * - the tracking settings and a close's trim update
+     - a write of ``RX_CTRL.track_enable`` or ``LOOP_CTRL.track_threshold``
+       landing within 8 cycles after a close
+     - that close's trim update may use the old value for some lanes and the
+       new value for others

@@ -139,24 +139,39 @@ that holds events), closes come every 16 cycles and the backlog shrinks by 4
 cycles a symbol. The snapshot is stable for 15 cycles after it is taken, and
 ``llr_unit`` must write its word within 14 cycles of the snapshot. It does so
 at the 14th, after eight beats through its six stages, of which the scaled
-count takes two cycles. ``sync_loop`` must deliver its step within 8 cycles of
-the close. The requirements bound the loop at 8 cycles from a symbol's last
-slot closing to its correction at all four deskew stages. A slot is closed
-when its window closes, since only then are all of its events known, so the
-bound counts from the window's close.
+count takes two cycles. ``sync_loop`` delivers its step to all four deskew
+stages 6 cycles after the close, within the 8 that the window schedule
+allows.
+
+The requirements bound the loop at 8 core cycles from a symbol's last slot
+closing to its correction at all four deskew stages. The block misses that
+bound. The window cannot close before every running lane's entries from past
+its last slot, ``MAX_AGE + 1`` slots of lane time, have crossed into
+``clk_core``, which takes 24 to 28 cycles (next section). The correction
+therefore reaches the deskew stages 30 to 34 cycles after the last slot ends,
+and it first moves symbol ``m+3`` (`Correction boundary`_). Over 396 windows
+of the bench run ``workload`` with the RTL-only loop probe
+(``tb/run_bench.py --define LOOP_PROBE workload``), the close came 25 to 28
+cycles after the last slot ended, the correction 31 to 34 and the LLR word
+44 to 48, and every step 6 cycles after its close. Meeting the bound
+would need the loop to act on a symbol before its events are all known.
 
 Latency from a slot's end to its close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With aligned offsets, a symbol's last slot ends at ``R[m+1]``. The close
 needs every running lane's head entry to carry a lane time of at least
-``R[m+1]/256 + MAX_AGE + 1``, which is 17 slots after the end. That entry is
-written 0 to 3 lane cycles later (at once under traffic, by a marker when
-idle), reaches the read side after the pointer's synchronizer (2 to 3
-cycles), and the close is decided in the cycles that follow (the deskew and
-timer pipeline). The close therefore comes 20 to 26 cycles after the last
-slot ends, with most of it set by ``MAX_AGE``. The LLR word follows at most
-16 cycles after the close.
+``R[m+1]/256 + MAX_AGE + 1``, which is 17 slots after the end. The entry for
+an edge is written 2 lane cycles after it, and the entry that first carries
+that lane time comes 0 to 3 lane cycles after that edge (at once under
+traffic, by a marker when idle). It reaches the read side after the
+pointer's synchronizer (2 to 3 cycles), and the close is decided in the
+cycles that follow (the deskew and timer pipeline). Measured from the edge
+at which the slowest running lane's time reaches the window's end, the close
+comes 24 to 28 cycles later, with most of it set by ``MAX_AGE``. The LLR word
+is written at most 16 cycles after the close, and on an idle link it
+appears 20 cycles after the close, 44 to 48 cycles after the last slot
+ends.
 
 FIFO depth
 ~~~~~~~~~~
