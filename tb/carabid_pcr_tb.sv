@@ -4388,111 +4388,159 @@ module carabid_pcr_tb;
     reg_write(lane_reg(REG_LANE_OFFSET, lane), 32'(offset_value[lane] & 20'hFFFFF));
   endtask
 
-  // A lane's masked count, after one event of every pixel when asked
-  task automatic masked_count(input int lane, input bit send, output int masked);
+  // Every lane's masked count, after one event of every pixel on each listed
+  // lane when asked
+  task automatic masked_counts(input logic [3:0] lane_set, input bit send, output int masked [4]);
     logic [31:0] count_a [4];
     logic [31:0] count_b [4];
     longint edge_index;
     if (send) begin
-      edge_index = lanes.edge_count[lane] + 4;
-      for (int p = 0; p < 64; p++) lanes.push_forced(lane, edge_index + p, {2'b01, 6'(p), 16'd0, 8'd128});
-      wait_quiet(4'(1 << lane));
+      for (int i = 0; i < 4; i++) begin
+        if (!lane_set[i]) continue;
+        edge_index = lanes.edge_count[i] + 4;
+        for (int p = 0; p < 64; p++) lanes.push_forced(i, edge_index + p, {2'b01, 6'(p), 16'd0, 8'd128});
+      end
+      wait_quiet(lane_set);
     end
     snapshot(count_a, count_b, 4'hF);
-    masked = int'(count_b[lane][15:0]);
+    for (int i = 0; i < 4; i++) masked[i] = int'(count_b[i][15:0]);
   endtask
 
-  // LANE_LOAD requests that skip a lane, then its clock returns and the lane
-  // runs again without a reset
-  task automatic skipped_loads(input int lane, input int requests, input logic [63:0] mask, input string label,
-                               output int masked_before, output int masked_after);
-    masked_count(lane, 0, masked_before);
-    stop_lane_clock(lane);
+  // Stop or restart the clocks of the listed lanes
+  task automatic stop_lane_clocks(input logic [3:0] lane_set);
+    for (int i = 0; i < 4; i++)
+      if (lane_set[i]) stop_lane_clock(i);
+  endtask
+
+  task automatic restart_lane_clocks(input logic [3:0] lane_set);
+    for (int i = 0; i < 4; i++)
+      if (lane_set[i]) restart_lane_clock(i);
+  endtask
+
+  // LANE_LOAD requests that skip the listed lanes, then their clocks return
+  // and they run again without a reset. Each lane must mask as many events
+  // as before the requests.
+  task automatic skipped_loads(input logic [3:0] lane_set, input int requests, input logic [63:0] mask,
+                               input string label, output int masked_after [4]);
+    int masked_before [4];
+    masked_counts(lane_set, 0, masked_before);
+    stop_lane_clocks(lane_set);
     core_wait(100);
-    reg_write(lane_reg(REG_LANE_MASK_LO, lane), mask[31:0]);
-    reg_write(lane_reg(REG_LANE_MASK_HI, lane), mask[63:32]);
+    for (int i = 0; i < 4; i++) begin
+      if (!lane_set[i]) continue;
+      reg_write(lane_reg(REG_LANE_MASK_LO, i), mask[31:0]);
+      reg_write(lane_reg(REG_LANE_MASK_HI, i), mask[63:32]);
+    end
     for (int k = 0; k < requests; k++)
-      skipped_request(REG_LANE_LOAD, 32'(1 << lane), 10, $sformatf("%s, LANE_LOAD %0d of %0d", label, k + 1, requests));
-    restart_lane_clock(lane);
-    reg_write(REG_RX_CTRL, rx_ctrl & ~(32'h10 << lane));
-    reg_write(REG_RX_CTRL, rx_ctrl | (32'h10 << lane));
-    masked_count(lane, 1, masked_after);
-    $display("%s: lane %0d masked %0d of 64 pixels after its clock returned", label, lane, masked_after - masked_before);
+      skipped_request(REG_LANE_LOAD, 32'(lane_set), 10, $sformatf("%s, LANE_LOAD %0d of %0d", label, k + 1, requests));
+    restart_lane_clocks(lane_set);
+    reg_write(REG_RX_CTRL, rx_ctrl & ~(32'(lane_set) << 4));
+    reg_write(REG_RX_CTRL, rx_ctrl | (32'(lane_set) << 4));
+    masked_counts(lane_set, 1, masked_after);
+    for (int i = 0; i < 4; i++) begin
+      if (!lane_set[i]) continue;
+      check(masked_after[i] == masked_before[i],
+            $sformatf("%s: lane %0d masked %0d events after %0d skipped loads", label, i,
+                      masked_after[i] - masked_before[i], requests));
+      $display("%s: lane %0d masked %0d of 64 pixels after its clock returned", label, i,
+               masked_after[i] - masked_before[i]);
+    end
   endtask
 
-  // SNAPSHOT requests that skip a lane whose counters moved since its last
-  // snapshot, then its clock returns. The lane's snapshot must stay.
-  task automatic skipped_snapshots(input int lane, input int requests, input logic [31:0] kept_a,
-                                   input logic [31:0] kept_b, input string label);
+  // SNAPSHOT requests that skip the listed lanes after their counters moved
+  // since their last snapshot, then their clocks return. Each skipped lane
+  // must keep its snapshot.
+  task automatic skipped_snapshots(input logic [3:0] lane_set, input int requests, input logic [31:0] kept_a [4],
+                                   input logic [31:0] kept_b [4], input string label);
     logic [31:0] data [2];
     longint edge_index;
-    edge_index = lanes.edge_count[lane] + 4;
-    for (int k = 0; k < requests; k++) lanes.push_forced(lane, edge_index + k, {2'b10, 30'h0});
-    wait_quiet(4'(1 << lane));
-    stop_lane_clock(lane);
+    for (int i = 0; i < 4; i++) begin
+      if (!lane_set[i]) continue;
+      edge_index = lanes.edge_count[i] + 4;
+      for (int k = 0; k < requests; k++) lanes.push_forced(i, edge_index + k, {2'b10, 30'h0});
+    end
+    wait_quiet(lane_set);
+    stop_lane_clocks(lane_set);
     core_wait(100);
     for (int k = 0; k < requests; k++) begin
       skipped_request(REG_SNAPSHOT, 32'h1, 9, $sformatf("%s, SNAPSHOT %0d of %0d", label, k + 1, requests));
-      reg_expect(lane_reg(REG_LANE_COUNT_A, lane), 32'hFFFF_FFFF, kept_a, {label, ": LANE_COUNT_A of the skipped lane"});
+      for (int i = 0; i < 4; i++)
+        if (lane_set[i])
+          reg_expect(lane_reg(REG_LANE_COUNT_A, i), 32'hFFFF_FFFF, kept_a[i],
+                     $sformatf("%s: LANE_COUNT_A of skipped lane %0d", label, i));
     end
-    restart_lane_clock(lane);
+    restart_lane_clocks(lane_set);
     core_wait(100);
-    reg_read(lane_reg(REG_LANE_COUNT_A, lane), data[0]);
-    reg_read(lane_reg(REG_LANE_COUNT_B, lane), data[1]);
-    check(data[0] == kept_a && data[1] == kept_b,
-          $sformatf("%s: lane %0d snapshot 0x%08h 0x%08h after its clock returned, kept 0x%08h 0x%08h", label, lane,
-                    data[0], data[1], kept_a, kept_b));
-    $display("%s: lane %0d kept its snapshot 0x%08h 0x%08h through %0d skips", label, lane, data[0], data[1], requests);
+    for (int i = 0; i < 4; i++) begin
+      if (!lane_set[i]) continue;
+      reg_read(lane_reg(REG_LANE_COUNT_A, i), data[0]);
+      reg_read(lane_reg(REG_LANE_COUNT_B, i), data[1]);
+      check(data[0] == kept_a[i] && data[1] == kept_b[i],
+            $sformatf("%s: lane %0d snapshot 0x%08h 0x%08h after its clock returned, kept 0x%08h 0x%08h", label, i,
+                      data[0], data[1], kept_a[i], kept_b[i]));
+      $display("%s: lane %0d kept its snapshot 0x%08h 0x%08h through %0d skips", label, i, data[0], data[1],
+               requests);
+    end
   endtask
 
-  // Lane 1's clock stops under LANE_LOAD and SNAPSHOT requests, odd and
-  // even numbers of them in a row. Every request is busy until it skips
-  // the lane, the lane keeps its zero mask and its old snapshot when its
-  // clock returns, and a request with the clock running then takes effect.
+  // The clocks of lane 1 alone, and then of lanes 0 and 3 together, stop
+  // under LANE_LOAD and SNAPSHOT requests, odd and even numbers of them in
+  // a row. Every request is busy until it skips the stopped lanes, each of
+  // them keeps its zero mask and its old snapshot when its clock returns,
+  // and a request with the clocks running then takes effect.
   task automatic test_skip_pending();
-    localparam int LANE = 1;
     localparam logic [63:0] PATTERN = 64'hFFFF_0000_0000_FFFF;
+    logic [3:0] stopped [2] = '{4'b0010, 4'b1001};
     logic [31:0] count_a [4];
     logic [31:0] count_b [4];
-    int masked [2];
+    int masked [4];
+    int loaded [4];
+    string label;
     watchdog_ns = 200000;
     set_lanes(7500.0, 7500.0, 7500.0, 7500.0, 0.7, 2.4, 3.9, 5.6);
     power_up();
     reg_write(REG_RX_CTRL, 32'h0000_00F1);
 
-    // Zero mask, loaded with the clock running
-    reg_write(lane_reg(REG_LANE_MASK_LO, LANE), 32'h0);
-    reg_write(lane_reg(REG_LANE_MASK_HI, LANE), 32'h0);
-    reg_write(REG_LANE_LOAD, 32'(1 << LANE));
-    wait_status(10, 0, 10, "skip_pending: first LANE_LOAD");
+    foreach (stopped[g]) begin
+      label = $sformatf("skip_pending: lane set 0x%0h", stopped[g]);
 
-    // Five loads, then four: the lane keeps its zero mask
-    skipped_loads(LANE, 5, 64'hFFFF_FFFF_FFFF_FFFF, "skip_pending: five loads", masked[0], masked[1]);
-    check(masked[1] == masked[0], $sformatf("skip_pending: lane 1 masked %0d events after five skipped loads",
-                                            masked[1] - masked[0]));
-    skipped_loads(LANE, 4, PATTERN, "skip_pending: four loads", masked[0], masked[1]);
-    check(masked[1] == masked[0], $sformatf("skip_pending: lane 1 masked %0d events after four skipped loads",
-                                            masked[1] - masked[0]));
+      // Zero mask, loaded with the clocks running
+      for (int i = 0; i < 4; i++) begin
+        if (!stopped[g][i]) continue;
+        reg_write(lane_reg(REG_LANE_MASK_LO, i), 32'h0);
+        reg_write(lane_reg(REG_LANE_MASK_HI, i), 32'h0);
+      end
+      reg_write(REG_LANE_LOAD, 32'(stopped[g]));
+      wait_status(10, 0, 10, {label, ", first LANE_LOAD"});
 
-    // A load with the clock running takes the new mask
-    reg_write(REG_LANE_LOAD, 32'(1 << LANE));
-    wait_status(10, 0, 10, "skip_pending: LANE_LOAD with the clock running");
-    masked[0] = masked[1];
-    masked_count(LANE, 1, masked[1]);
-    check(masked[1] - masked[0] == 32, $sformatf("skip_pending: lane 1 masked %0d of 64 pixels after a load of 32",
-                                                 masked[1] - masked[0]));
+      // Five loads, then four: the lanes keep their zero mask
+      skipped_loads(stopped[g], 5, 64'hFFFF_FFFF_FFFF_FFFF, {label, ", five loads"}, masked);
+      skipped_loads(stopped[g], 4, PATTERN, {label, ", four loads"}, masked);
 
-    // Three snapshots, then two: the lane keeps its old snapshot
-    snapshot(count_a, count_b, 4'hF);
-    skipped_snapshots(LANE, 3, count_a[LANE], count_b[LANE], "skip_pending: three snapshots");
-    skipped_snapshots(LANE, 2, count_a[LANE], count_b[LANE], "skip_pending: two snapshots");
+      // A load with the clocks running takes the new mask
+      reg_write(REG_LANE_LOAD, 32'(stopped[g]));
+      wait_status(10, 0, 10, {label, ", LANE_LOAD with the clocks running"});
+      masked_counts(stopped[g], 1, loaded);
+      for (int i = 0; i < 4; i++)
+        if (stopped[g][i])
+          check(loaded[i] - masked[i] == 32, $sformatf("%s: lane %0d masked %0d of 64 pixels after a load of 32", label,
+                                                       i, loaded[i] - masked[i]));
 
-    // A snapshot with the clock running takes the five reserved words
-    snapshot(count_a, count_b, 4'hF);
-    check(count_a[LANE][15:0] == 16'd5, $sformatf("skip_pending: lane 1 reserved count %0d, expected 5",
-                                                  count_a[LANE][15:0]));
-    check(count_b[LANE][15:0] == 16'(masked[1]), $sformatf("skip_pending: lane 1 masked count %0d, expected %0d",
-                                                         count_b[LANE][15:0], masked[1]));
+      // Three snapshots, then two: the lanes keep their old snapshot
+      snapshot(count_a, count_b, 4'hF);
+      skipped_snapshots(stopped[g], 3, count_a, count_b, {label, ", three snapshots"});
+      skipped_snapshots(stopped[g], 2, count_a, count_b, {label, ", two snapshots"});
+
+      // A snapshot with the clocks running takes the five reserved words
+      snapshot(count_a, count_b, 4'hF);
+      for (int i = 0; i < 4; i++) begin
+        if (!stopped[g][i]) continue;
+        check(count_a[i][15:0] == 16'd5, $sformatf("%s: lane %0d reserved count %0d, expected 5", label, i,
+                                                   count_a[i][15:0]));
+        check(count_b[i][15:0] == 16'(loaded[i]), $sformatf("%s: lane %0d masked count %0d, expected %0d", label,
+                                                            i, count_b[i][15:0], loaded[i]));
+      end
+    end
   endtask
 
   // One epoch of random traffic whose enable falls lead core cycles after
