@@ -66,6 +66,12 @@ puts "route: $diodes port diodes placed"
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Leave Metal3, which carries the SRAM channels' horizontal wires, more of
+# its capacity. At 0.5 the routing sent nets of the fold unit round a fold
+# bank to stay within the channel between the banks, and after repair it
+# overflowed there (capacity 20, usage 21).
+set_global_routing_layer_adjustment Metal3 0.35
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair slew, setup and hold on the global routes' parasitics, which move

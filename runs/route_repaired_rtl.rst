@@ -34,3 +34,25 @@ routes globally once more before the gate (``flow/route.tcl``). Its
 electrical and path-class reports between the two rounds are
 ``global_route_electrical_second_routing.txt`` and
 ``global_route_path_classes_second_routing.txt``.
+
+A second repair on the second routes (with hold repair as in the first
+round) fixed the 0.33 pF net, but the third global routing then overflowed
+in the same channel and stopped with GRT-0116. Leaving out the second
+round's hold repair did not help. After the held-event correction was moved
+to the correction of the cycle before (a bench assertion in the fold
+histogram showed an event placed in a window in the cycle of its close),
+the new netlist showed the same pattern from a clean start:
+
+.. code-block:: text
+
+   before repair   u_lane_rx1 reserved count          -2.263 ns
+   second routing  u_fold_hist stage2_bin -> hit_last -10.854 ns  (0.49 pF nets, 12.3 ns slew)
+   third routing   overflow 4 (Metal3, horizontal), then GRT-0116
+
+The congestion report of the third routing places every overflow in the
+fold channel (y 165 to 223 um, x 374 to 720 um), on fold unit nets, at a
+horizontal capacity of 20 against a usage of 21. The channel between the
+two fold banks is full on Metal3 at the stage's adjustment of 0.5, so the
+router meets it by sending nets round a 703 um wide bank, and a repair that
+adds cells there tips it over. The route stage now leaves Metal3 an
+adjustment of 0.35.
