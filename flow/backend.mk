@@ -52,17 +52,20 @@ $(BUILD)/%_final.gds: $(BUILD)/%_final.odb scripts/stream_gds.py
 	@test -f $@
 
 # The timing and electrical ECO on the routed database, on its own
-# extraction, in two rounds: the second judges the first's new routes
+# extraction, in three rounds: each judges the one before's new routes, and
+# the last may delay a register's clock where sizing falls short
 define eco_round
 	ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/$(2)_extract.log | grep -E "^eco_extract:|ERROR"
-	ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2).log | grep -E "^eco:|RSZ-00|ERROR"
+	$(3) ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2).log | grep -E "^eco:|RSZ-00|ERROR"
 	@test -f $(BUILD)/$(2).odb
 endef
 $(BUILD)/6_eco1.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/clock_buffer.tcl scripts/report_slack.tcl \
   scripts/path_classes.tcl scripts/scale_spef.py flow/repair.sdc
 	$(call eco_round,6_route,6_eco1)
-$(BUILD)/6_eco.odb: $(BUILD)/6_eco1.odb
-	$(call eco_round,6_eco1,6_eco)
+$(BUILD)/6_eco2.odb: $(BUILD)/6_eco1.odb
+	$(call eco_round,6_eco1,6_eco2)
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco2.odb
+	$(call eco_round,6_eco2,6_eco,ECO_USEFUL_SKEW=1)
 
 # Own checks on the final layout. The parasitics are sign-off's extraction,
 # so they run after it; every check runs, and any failure fails the target.

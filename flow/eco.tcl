@@ -115,6 +115,34 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: $clock_buffers clock buffers added beside registers for pin slew"
 
+# In the last round, delay the clock of each register whose setup the first
+# rounds left within the margin, where the paths from it and the hold of the
+# paths into it leave room. The kit has no stronger NAND3, NAND4, XNOR2 or
+# O21AI, which drive the LLR buffer's count-to-held path, and sizing stopped
+# there at -0.097 ns in both earlier rounds.
+proc worst_slack {paths} {
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+  set skewed {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0.05] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set clock_pin [get_pins -of_objects $cell -filter "name==CLK"]
+    if {$clock_pin eq ""} continue
+    set data_pin [get_property $path_end endpoint]
+    set from_setup [worst_slack [find_timing_paths -from $clock_pin -path_delay max -corner slow]]
+    set to_hold [expr {min([worst_slack [find_timing_paths -to $data_pin -path_delay min -corner fast]],
+                            [worst_slack [find_timing_paths -to $data_pin -path_delay min -corner slow]])}]
+    if {$from_setup < 1.0 || $to_hold < 0.3} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set buffer [insert_clock_buffer [[ord::get_db] findMaster sg13g2_buf_1] "clkbuf_skew_[llength $skewed]" $inst]
+    lappend clock_nets_changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    lappend skewed [$inst getName]
+  }
+  puts "eco: [llength $skewed] registers given a later clock: $skewed"
+}
+
 # Repair setup, then hold
 remove_fillers
 global_route -start_incremental
