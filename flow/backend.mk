@@ -65,7 +65,7 @@ $(BUILD)/6_eco1.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow
 $(BUILD)/6_eco2.odb: $(BUILD)/6_eco1.odb
 	$(call eco_round,6_eco1,6_eco2)
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco2.odb
-	$(call eco_round,6_eco2,6_eco,ECO_USEFUL_SKEW=1)
+	$(call eco_round,6_eco2,6_eco,ECO_LAST_ROUND=1)
 
 # Own checks on the final layout. The parasitics are sign-off's extraction,
 # so they run after it; every check runs, and any failure fails the target.

@@ -76,6 +76,19 @@ foreach name [dict keys $drivers] {
 }
 puts "eco: $sized drivers of [dict size $drivers] within a tenth of a slew or capacitance limit upsized"
 
+# In the last round, buffer what upsizing left over a limit on these
+# pessimistic wires, inside the incremental routing so that the new nets are
+# routed. Gates with no stronger cell are left by upsizing, and in the
+# twenty-second run two nets round the fold channel read 3.1 ns of slew and
+# 335 fF at sign-off. The new nets are timed without wires here, which the
+# two earlier rounds avoid.
+set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)}]
+if {$last_round} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+}
+
 # Then the slow corner's wires as sign-off scales them
 read_spef -corner slow $build/${eco_out}_slow.spef
 report_slack_by_clock $reports/${eco_out}_slack_before.txt eco
@@ -119,12 +132,13 @@ puts "eco: $clock_buffers clock buffers added beside registers for pin slew"
 # rounds left within the margin, where the paths from it and the hold of the
 # paths into it leave room. The kit has no stronger NAND3, NAND4, XNOR2 or
 # O21AI, which drive the LLR buffer's count-to-held path, and sizing stopped
-# there at -0.097 ns in both earlier rounds.
+# there at -0.097 ns in both earlier rounds. Two buffers in series give the
+# register about 0.2 ns.
 proc worst_slack {paths} {
   if {![llength $paths]} { return 1e9 }
   return [get_property [lindex $paths 0] slack]
 }
-if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+if {$last_round} {
   set skewed {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0.05] {
     set cell [get_cells -of_objects [get_property $path_end endpoint]]
@@ -136,16 +150,20 @@ if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
                             [worst_slack [find_timing_paths -to $data_pin -path_delay min -corner slow]])}]
     if {$from_setup < 1.0 || $to_hold < 0.3} continue
     set inst [sta::sta_to_db_inst $cell]
-    set buffer [insert_clock_buffer [[ord::get_db] findMaster sg13g2_buf_1] "clkbuf_skew_[llength $skewed]" $inst]
-    lappend clock_nets_changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    foreach stage {a b} {
+      set buffer [insert_clock_buffer [[ord::get_db] findMaster sg13g2_buf_1] "clkbuf_skew_[llength $skewed]_$stage" $inst]
+      lappend clock_nets_changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    }
     lappend skewed [$inst getName]
   }
   puts "eco: [llength $skewed] registers given a later clock: $skewed"
 }
 
 # Repair setup, then hold
-remove_fillers
-global_route -start_incremental
+if {!$last_round} {
+  remove_fillers
+  global_route -start_incremental
+}
 # Setup by sizing alone, with no pin swap in the last pass either: a pin
 # swap or a clone leaves nets whose extracted
 # wires no longer match their pins, and the resizer then judges them
