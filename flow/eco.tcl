@@ -76,17 +76,32 @@ foreach name [dict keys $drivers] {
 }
 puts "eco: $sized drivers of [dict size $drivers] within a tenth of a slew or capacitance limit upsized"
 
-# In the last round, buffer what upsizing left over a limit on these
-# pessimistic wires, inside the incremental routing so that the new nets are
-# routed. Gates with no stronger cell are left by upsizing, and in the
-# twenty-second run two nets round the fold channel read 3.1 ns of slew and
-# 335 fF at sign-off. The new nets are timed without wires here, which the
-# two earlier rounds avoid.
+# In the last round, buffer the nets of those drivers where they are still
+# over a limit on these pessimistic wires, inside the incremental routing so
+# that the new nets are routed. Gates with no stronger cell are left by
+# upsizing, and in the twenty-second run two nets round the fold channel
+# read 3.1 ns of slew and 335 fF at sign-off. Every other net is held, since
+# a repair of the whole design put 0.6 ns on the LLR buffer's paths in the
+# twenty-third run, mostly for fanout that sign-off does not count.
 set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)}]
 if {$last_round} {
   remove_fillers
   global_route -start_incremental
+  set over [dict create]
+  foreach name [dict keys $drivers] {
+    foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set over [[$iterm getNet] getName] 1 }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[dict exists $over [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
   repair_design -slew_margin 0 -cap_margin 0
+  foreach net $held { $net setDoNotTouch 0 }
+  puts "eco: [dict size $over] nets over a limit given to repair_design"
 }
 
 # Then the slow corner's wires as sign-off scales them
