@@ -10,22 +10,17 @@ clock it, reset it, time its ports and test it. What the ports and
 registers do is in the interface document, and how the block is built is in
 the plan.
 
-Release 1.5 is release 1.4's base layers with ECO 2's metal, which gives
-``ID`` a new version; take its views (ECO 2, below). Release 1.4 is release
-1.3's layout with ECO 1, which makes three status counters clear on a
-write. Release 1.3 is
-signed off (SIGNOFF PASS) in its fifteenth sign-off run, commit
-``d74894d``, built from an empty build folder, which wrote the record that
-release runs compare with, and under the release bars in the sixteenth
-(commit ``08805c1``); the seventeenth run rebuilt it from a clean checkout
-with the same figures. ECO 1 is signed off in the eighteenth run, and both
-under the release bars in the nineteenth (commit ``c134fec``). ECO 2 is
-signed off in the twentieth run, and all three configurations under the
-release bars in the twenty-first (commit ``cdb7a33``) on databases that
-were not rebuilt; the sign-off of release 1.5 from a clean checkout is still
-to be run. Every
-figure names the run that made it, each recorded in the run records. The
-open items are listed at the end.
+Release 1.6 is a new layout of the present RTL, whose ``ID`` reads
+0x5043_5203. It keeps release 1.4's counter clear and release 1.5's
+version field, and it repairs four faults that releases 1.3 to 1.5 have
+(`Releases`_). Its outline, pins and supply straps are those of the
+earlier releases, but every cell and wire is new, so a part needs every
+mask. It is not yet signed off: its sign-off run, the twenty-fourth, fails
+on the slew of one net and on one testbench run at the netlists (Open
+items, below). Take its views only for trial integration. Where this page
+gives a figure of release 1.3 to 1.5 (IR drop, clock trees, timing), it
+names the run that made it; release 1.6's own figures are in the README and
+the run records.
 
 Outline and placement
 ---------------------
@@ -227,9 +222,11 @@ Resets
 AHB-Lite protocol releases its bus reset synchronously to ``hclk``, so the
 AHB flops take ``hresetn`` without a synchronizer. Its release is timed like
 the other AHB inputs, and the first address phase may follow at the next
-rising edge of ``hclk``. After ``rst_n`` rises, an access at the first or
-second rising edge of ``hclk`` gets ERROR, and from the third edge on
-accesses are served. No reset clears the SRAMs, so software must clear the
+rising edge of ``hclk``. After ``hresetn`` or a lane reset ends, the first
+access is served normally. ``rst_n`` reaches the AHB side through a two-flop
+synchronizer, so after ``rst_n`` rises an address phase at the first or
+second rising edge of ``hclk`` gets ERROR, one at the third gets ERROR or is
+served, and from the fourth edge on accesses are served. No reset clears the SRAMs, so software must clear the
 fold banks after power-up (``FOLD_CTRL.clear``). The interface document,
 section Resets, gives what each reset clears.
 
@@ -412,73 +409,68 @@ and compares it with the database, traces the chains from each
 top with one block. ``make views-cases`` shows each check failing on a bad
 input.
 
-ECO 1
------
-
-Release 1.4 is release 1.3's layout with ECO 1. Take its views: they are the
-same kind of files as release 1.3's, built from the ECO's final database into
-``build/eco1/views/``, and each text view names in its first lines the commit
-and ``ECO carabid_pcr_eco1 on release 1.3, commit 08805c1``.
-
-For software, ``LLR_DROPPED``, ``FOLD_DROPPED`` and each lane's
-``LANE_LATE`` are now cleared by a word write with any data (access WC in the
-register map). To measure a rate, clear the register, wait, and read it. The
-interface document's section on clearing the status counters gives the
-clearing cycle and what an event in it counts, and its table of requests
-that meet gives the cases of saturation and reset. ``ID`` is unchanged, so to
-tell the two releases apart, write ``LANE_LATE`` of a lane whose count is not
-0 and read it back. Every other register behaves as before.
-
-For the chip, nothing at the boundary changes: ports, pins, outline, clock
-trees, power grid and every cell of release 1.3 keep their places. The ECO
-adds 198 cells in free sites and reroutes the nets that they join. Port
-timing, the views' timing and the figures on this page are those of the ECO's
-sign-off run where the ECO changed them, as listed in the README.
-
-ECO 2
------
-
-Release 1.5 is release 1.4's base layers with ECO 2's metal. For software,
-``ID`` reads 0x5043_5202: its version field (bits 7:0) is 2, where releases
-1.3 and 1.4 read 0x5043_5201. Version 2 marks a part that clears
-``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` on a write. Check bits
-31:8 (0x504352) first; on a part with version 1, use the write-and-read
-test of the interface document to tell release 1.4 from 1.3. Every other
-register behaves as in release 1.4.
+Releases
+--------
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - ``ID``
+     - Layout
      - Counters cleared by a write
-     - Views
+     - Faults 1 to 4 below
    * - 1.3
      - 0x5043_5201
+     - first layout with spare cells
      - no
-     - ``build/flow/views/``
-   * - 1.4 (ECO 1)
+     - present
+   * - 1.4
      - 0x5043_5201
+     - 1.3 with ECO 1 (198 cells in free sites)
      - yes
-     - ``build/eco1/views/``
-   * - 1.5 (ECO 2)
+     - present
+   * - 1.5
      - 0x5043_5202
+     - 1.4's base layers with ECO 2's metal
      - yes
-     - ``build/eco2/views/``
+     - present
+   * - 1.6
+     - 0x5043_5203
+     - new layout of the present RTL
+     - yes
+     - repaired
 
-Take release 1.5's views from ``build/eco2/views/``; each text view names in
-its first lines the commit and ``ECO carabid_pcr_eco2 on release 1.4,
-commit c134fec``. Ports, pins, outline, clock trees, power grid and every
-cell of release 1.4, fill included, keep their places, so the LEF and the
-base layers of the GDS are release 1.4's.
+Parts of releases 1.3 to 1.5 have these faults, and software that drives
+them avoids them as given:
 
-A re-spin from release 1.4's masks needs new masks for Metal1, Via1,
-Metal2, Via2 and Metal3 only. Every layer from Via3 up (Via3, Metal4, Via4,
-Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2) is the same as release
-1.4's, and sign-off's ``frozen`` check holds them. On Metal1 only the
-enclosures of the changed Via1 cuts differ. The ECO joins four spare gates
-(table below) and reroutes 12 nets, listed in the plan with the reason for
-each gate.
+#. A write that ``hresetn`` cuts short can be executed at the address and
+   direction of an address phase driven during the reset, so a register that
+   software never addressed is written. Keep the bus IDLE while ``hresetn``
+   is asserted.
+#. A step of ``LANE_OFFSET`` (or of the trim) while an event waits at that
+   lane's FIFO head can stop every close for good, with no lane marked
+   stopped. Clear the lane's ``lane_enable`` bit before its offset is
+   stepped and set it again after. Clearing and setting the bit also starts
+   the closes again once they have stopped.
+#. A ``SNAPSHOT`` or ``LANE_LOAD`` that skips a lane without a clock stays
+   pending in that lane: the next request ends at once, and the lane takes
+   the skipped request when its clock returns. Reset the lane
+   (``RX_CTRL.lane_reset``) after its clock returns, as the documented
+   restart does.
+#. A close decided in the cycle in which ``RX_CTRL.enable`` falls writes its
+   word from the open window's half. Clear the ``lane_enable`` bits in one
+   write and ``enable`` in the next, since no window closes without a
+   running lane.
+
+Release 1.6's views are built by ``make views`` into ``build/flow/views/``
+(`Hand-off views`_). Releases 1.4 and 1.5 were built as ECOs on release
+1.3's layout, and their scripts, patches and configurations are kept in
+``flow/``, ``eco/`` and ``signoff/``. They rebuild at commit ``58d7d93``,
+whose ``make signoff`` builds release 1.3, ECO 1 and ECO 2 and their views
+in ``build/flow/views/``, ``build/eco1/views/`` and ``build/eco2/views/``.
+That build from a clean checkout has not been run; the twenty-first
+sign-off run signed all three off on a working build.
 
 Spare cells
 -----------
@@ -495,29 +487,30 @@ one. Every cell of the block has a cluster within 237 um (Manhattan
 distance), the lane clusters, the histogram and fold banks, the LLR unit and
 buffer, the CSR and the AHB slave among them. The cells are fixed and
 ``dont_touch``; they are in the final netlist and the GDS, but not in the
-synthesized netlist. There is no spare flop. ECO 2 uses four spare gates,
-listed at the end of the table; the other 506 gates are free. The table
-below is generated by ``make spare-table`` from release 1.3's final layout
-and ECO 2's.
+synthesized netlist. There is no spare flop. In release 1.6 every spare
+gate is free. The table below is generated by ``make spare-table`` from
+release 1.6's final layout.
 
 .. include:: spare_cells.rst
 
 Open items
 ----------
 
-The fifteenth sign-off run (commit ``d74894d``) passed every check of
-sign-off and every own check of the project from an empty build folder.
-In release 1.3, hold passes with little margin: +0.0004 ns at the fast
-corner, on the LLR RAMs' write data pins, whose hold time at that corner is
-0.353 ns. Release 1.4 puts a delay cell on each of the six pins that read
-under 0.03 ns, which then read +0.101 to +0.124 ns (eighteenth run's
-parasitics).
+Release 1.6 is not signed off. In the twenty-fourth sign-off run (commit
+``d1ae52b``) three input pins on one net of the fold unit read 2.519 ns of
+slew at the slow corner against the limit of 2.507 ns, and the testbench
+run ``drift,track_low_signal`` fails at the netlists with the second seed
+that sign-off gives it, where lanes at +100 and -100 ppm with 2 signal
+photons a symbol and a tracking threshold of 7 lose their quarter-slot
+lock. That second miss also shows with release 1.5's RTL under the same
+photon draws, so the repairs did not cause it; whether the tracking rule
+lacks margin for photon noise or the tracker has a fault is not yet known. Until both close, parts of releases 1.3 to 1.5 remain the
+signed-off ones, with the faults that `Releases`_ lists.
 
-Release 1.5 changes only the read path into ``bus_rdata[1:0]``, whose setup
-slack at the slow corner went from +0.903 to +0.471 ns and from +1.194 to
-+0.941 ns on sign-off's parasitics (twenty-first run); the block's worst
-setup and hold are release 1.4's. Its sign-off from a clean checkout
-together with releases 1.3 and 1.4 is still to be run, as the README says.
+The sync loop misses the requirements' bound of 8 core cycles from a
+symbol's last slot to its correction: the correction reaches the deskew
+stages 30 to 34 cycles after the slot ends and first moves symbol ``m+3``
+(the plan, Close spacing and unit budgets).
 
 At the fast corner the SRAMs are timed with the kit's view at 1.32 V and
 -55 C, beside cells at -40 C, because the kit has no SRAM view at -40 C. No
@@ -528,6 +521,6 @@ Port positions
 
 The table below is generated by ``make port-table`` from the final layout
 of the sixth full sign-off run (commit ``7a0182a``), whose floorplan and
-pins the later commits keep.
+pins the later commits keep. Release 1.6's layout gives the same table.
 
 .. include:: port_positions.rst

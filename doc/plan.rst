@@ -453,6 +453,11 @@ release are in the integration notes.
 ECO 1
 -----
 
+This section and the next describe releases 1.4 and 1.5, which were built
+as ECOs on release 1.3's layout. Their make files, scripts and patches run
+at commit ``58d7d93``; ``rtl/`` and ``tb/`` have held both patches since,
+and release 1.6 is laid out from them afresh.
+
 ECO 1 makes ``LLR_DROPPED``, ``FOLD_DROPPED`` and ``LANE_LATE`` clear on a
 write (interface document, Clearing the status counters). It is built on
 release 1.3's final database, whose RTL, scripts and constraints stay as they

@@ -44,3 +44,9 @@ signoff_nineteenth,make signoff --release (GDS),0.044,0,0.031,0,0,1173305,"commi
 eco2_first,ECO 2 (GDS),0.044,0,0.031,n/a,2,n/a,"ECO 2 on ECO 1's layout of the working build: a held Metal2 wire over the first spare NAND's output (2 shorts in the route session), then sign-off's routing check found 2 Metal2 spacing errors against held nets' patches, which the route session had not held; 4 spare gates joined, 12 nets rerouted, no cell added"
 signoff_twentieth,signoff --record on ECO 2 (GDS),0.044,0,0.031,0,0,1173305,"ECO 2 at commit 096fdd9 on ECO 1's layout of the working build (the nineteenth run's by digest), 44 min on 14 threads: SIGNOFF PASS, 30 checks, record written for carabid_pcr_eco2; frozen 15 of 15: 0 changes to ports, pins, pin order, outline, clock tree, placement, base layers and the 8 layers from Via3 up; 0 cells added, removed, resized or moved; 12 nets rerouted"
 signoff_twentyfirst,make signoff KEEP_BUILD=1 --release (GDS),0.044,0,0.031,0,0,1173305,"commit cdb7a33 on the working build with no layout rebuilt (release 1.3 and ECO 1 the nineteenth run's databases, ECO 2 the twentieth's), 78 min: SIGNOFF PASS under --release for carabid_pcr (30 checks), carabid_pcr_eco1 (31) and carabid_pcr_eco2 (31; frozen 15 of 15, 0 cells added, 12 nets rerouted), record 20 of 20 each; own checks, bad cases and views pass on all three; ECO 2 setup into bus_rdata[1] +0.903 to +0.471 ns; figures here are ECO 2's; not a clean-checkout run"
+route_repaired_rtl,global route (stopped),-2.310,-7.04,-0.05,0,n/a,n/a,"first layout of the repaired RTL (61860 cells): one fold channel net detoured by the second global routing (0.33 pF, 4.2 ns slew); stopped at the -1.5 ns gate; a second repair round then overflowed the third routing (GRT-0116)"
+route_repaired_rtl_second,global route (stopped),-10.854,-20.78,0.296,0,n/a,n/a,"final RTL (61363 cells), one repair round: fold nets round a fold bank (0.49 pF, 12.3 ns slew), stopped at the gate; with a second round the third routing overflowed by 4 in the fold channel on Metal3 (capacity 20, usage 21)"
+route_metal3_adjustment,global route,-0.676,-3.61,0.209,0,n/a,n/a,"Metal3 adjustment 0.35 and a second slew and setup repair on the second routes: gate passed, detailed routing went ahead (one repair round read -1.094 ns, lane 1 counter)"
+signoff_twentysecond,make signoff KEEP_BUILD=1 --record (GDS),-0.018,-0.018,0.031,0,0,1174600,"release 1.6 layout at commit 519ff9b (Metal3 0.35, second global-route repair, three ECO rounds): SIGNOFF FAIL, 23 passed; the last round's skew buffer net unrouted (routing, lvs, parasitics), held[10] setup -0.018 ns, two fold channel nets over slew and capacitance (3.119 ns, 334.8 fF), gatesim track_low_signal at its second seed; DRC, antenna, IR, power, bench, coverage, mutants pass"
+signoff_twentythird,signoff --record (stopped after timing),-0.608,-3.449,n/a,0,n/a,n/a,"last ECO round at 3114bd1 with repair_design on the whole design: skew nets routed (parasitics pass) but 10 endpoints of the LLR buffer at -0.608 ns and 3 pins at 2.519 ns of slew (limit 2.507); stopped"
+signoff_twentyfourth,signoff --record (GDS),0.0505,0,0.031,0,0,1174600,"release 1.6 layout at commit d1ae52b (last ECO round: repair_design on 5 nets over a limit, two skew buffers on held[10]): SIGNOFF FAIL, 27 passed; electrical 3 pins at 2.519 ns (limit 2.507); gatesim open on the pending track_low_signal row; own clock-tree check fails clk_core skew 0.616 ns against 0.6 ns; other own checks and views pass; record not kept"

@@ -11,139 +11,117 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of the fifteenth sign-off run
-(`runs/signoff_fifteenth.rst`), release 1.3: the fold banks in the
-southwest, the LLR RAMs in the east column and the notch in the northwest.
-Release 1.4 adds ECO 1's 198 cells to it in free sites, and release 1.5
-changes the wires of 12 nets on Metal2 and Metal3, with their vias.
+The picture is the routed layout of release 1.6 as the twenty-fourth
+sign-off run judged it (`runs/signoff_twentyfourth.rst`): the fold
+banks in the southwest, the LLR RAMs in the east column and the notch in
+the northwest.
 
 ## Status
 
-**Release 1.5** is release 1.4's base layers with ECO 2's metal. ECO 2 gives
-the version field of `ID` the value 2 (0x5043_5202), so that software can
-tell a part that clears the status counters (`doc/interface.rst`, Version
-field of ID). It is a metal-only change made the way a part changes once its
-base masks exist: `flow/eco2_patch.tcl` joins four of release 1.3's spare
-gates to the read data path, `flow/eco2_route.tcl` routes the 12 changed
-nets alone on Metal2 and Metal3 with every other wire held, and
-`flow/eco2_splice.py` copies the routes into the database. Its RTL and
-testbench change is `eco/eco2_id_version.patch`, applied to ECO 1's
-patched copy, and its configuration `signoff/carabid_pcr_eco2.toml` holds
-the locked limits, ECO 1's layout as the start, its base layers and every
-layer from Via3 up. A re-spin needs new Metal1, Via1, Metal2, Via2 and
-Metal3 masks only.
+**Release 1.6** is a new layout of the present RTL. It repairs four faults
+of releases 1.3 to 1.5, each shown at the ports by a testbench scenario
+that fails on release 1.5's RTL and passes now:
 
-**Release 1.4** is release 1.3's layout with ECO 1, which lets software
-clear `LLR_DROPPED`, `FOLD_DROPPED` and each lane's `LANE_LATE` by a write
-(`doc/interface.rst`, Clearing the status counters), placed in free sites
-(`flow/eco1_patch.tcl`, `eco/eco1_clear_counters.patch`,
-`signoff/carabid_pcr_eco1.toml`). `make signoff` rebuilds release 1.3's
-layout, signs it off as `carabid_pcr`, builds ECO 1 on it and signs that off
-as `carabid_pcr_eco1`, then builds ECO 2 on ECO 1 and signs that off as
-`carabid_pcr_eco2`.
+| Fault | Repair | Scenario (run) |
+|---|---|---|
+| A write that `hresetn` cuts short is executed at the address and direction of a transfer driven during the reset (serious) | `ahb_slave` loads the request fields only with `hresetn` high | `hreset_abandon` (`reset_min`) |
+| An offset or trim step while an event waits at a lane's FIFO head stops every close for good (serious) | `deskew` judges a held event with the lane's present correction, the one that its progress compare uses | `offset_step` (`late`) |
+| A `SNAPSHOT` or `LANE_LOAD` that skips a lane without a clock stays pending in that lane | `csr` keeps a request toggle per lane and returns a skipped lane's toggle to its acknowledge | `skip_pending` (`lane_stop`) |
+| A close in the cycle in which `RX_CTRL.enable` falls writes its word from the other histogram half | `symbol_timer` takes no close in that cycle | `enable_close` (`slip`) |
 
-**ECO 2 is signed off (SIGNOFF PASS) with `--record` in the twentieth run**
-(`runs/signoff_twentieth.rst`): on ECO 1's layout of the working build, the
-same database as the nineteenth run's by `scripts/same_layout.py`, 30 checks
-passed and `frozen` found 0 changes in 15 of 15 items (ports, pins, pin
-order, outline, clock tree, placement, base layers, and the eight layers
-from Via3 to TopMetal2), with 0 cells added, removed, resized or moved and
-12 nets rerouted.
+`ID` reads 0x5043_5203 (version 3). The specification states each
+outcome (`doc/interface.rst`), and the integration notes tell the chip team
+which releases have which faults and how software avoids them
+(`doc/integration.rst`, Releases).
 
-**All three configurations passed under `--release`** in the twenty-first
-run (`runs/signoff_twentyfirst.rst`): `make signoff KEEP_BUILD=1
-SIGNOFF_FLAGS=--release` from a clone of commit `cdb7a33` on the working
-build, with every stage up to date, so that no layout was rebuilt. Release
-1.3's and ECO 1's final databases there are the nineteenth run's, and ECO
-2's the twentieth's, by `scripts/same_layout.py`. It gave SIGNOFF PASS for
-`carabid_pcr` (30 checks), `carabid_pcr_eco1` (31) and `carabid_pcr_eco2`
-(31), each with record 20 of 20, and every own check, bad case and view
-passed on all three final databases. The pending list `signoff/pending` is
-empty. A `make signoff` from a clean checkout, which rebuilds every layout,
-has not been run for release 1.5 (Open, below).
+**Release 1.6 is not signed off.** Its layout is built and judged in the
+twenty-fourth sign-off run (`runs/signoff_twentyfourth.rst`), `make signoff
+KEEP_BUILD=1 SIGNOFF_FLAGS=--record` from a clone of commit `d1ae52b`:
+`SIGNOFF FAIL carabid_pcr (not signed off): 27 passed; failed: electrical;
+open: gatesim`. Electrical is one net of the fold unit, 3 pins at 2.519 ns
+of slew against 2.507 ns at the slow corner; gatesim is the pending row of
+`track_low_signal`. Setup reads +0.0505 ns and hold +0.031 ns. Its own checks add one more miss: the two clock
+buffers that the last ECO round put ahead of `u_llr_buffer.held[10]` give
+`clk_core` a skew of 0.616 ns against the specification's 0.6 ns (own
+clock-tree check, slow corner). So the fix of that path's setup must come
+another way, and the electrical miss of one net needs a stronger repair.
 
-**Release 1.4 is signed off under `--release`** in the nineteenth sign-off
-run (`runs/signoff_nineteenth.rst`): `make signoff THREADS=7 CPUS=0-6
-ECO1_CPUS=7-13 SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`c134fec` rebuilt release 1.3's layout and signed it off (30 checks, record
-20 of 20), then built ECO 1 on it and signed that off (31 checks, record 20
-of 20, `frozen` 6 of 6). Every own check passed on both final databases.
-
-| Configuration | Layout | Verdict | Run, commit |
+| Run | Layout | Verdict | Failed |
 |---|---|---|---|
-| `carabid_pcr` | release 1.3, `build/flow/6_final` | SIGNOFF PASS under `--release`, record 20 of 20 | nineteenth run, `c134fec`; twenty-first run, `cdb7a33`, layout not rebuilt |
-| `carabid_pcr_eco1` | release 1.4, `build/eco1/eco1_final` | SIGNOFF PASS under `--release`, record 20 of 20 | nineteenth run, `c134fec`; its record from the eighteenth run (`44074f7`); twenty-first run, `cdb7a33`, layout not rebuilt |
-| `carabid_pcr_eco2` | release 1.5, `build/eco2/eco2_final` | SIGNOFF PASS under `--release`, record 20 of 20 | twenty-first run, `cdb7a33`, layout not rebuilt; its record from the twentieth run (`096fdd9`) |
+| twenty-second (`519ff9b`) | three ECO rounds, one skew buffer | SIGNOFF FAIL, 23 passed | routing, lvs, parasitics (the skew buffer's net unrouted), slack (-0.018 ns), electrical (3.119 ns, 334.8 fF), gatesim |
+| twenty-third (`3114bd1`) | last round with `repair_design` on every net | stopped after timing | slack (-0.608 ns, 10 endpoints), electrical |
+| twenty-fourth (`d1ae52b`) | last round with `repair_design` on the 5 nets over a limit, two skew buffers | SIGNOFF FAIL, 27 passed | electrical (2.519 ns), gatesim open (pending); own check: `clk_core` skew 0.616 ns |
 
-ECO 1 places its cells in free sites and moves none: sign-off's `frozen`
-check counted 185 cells added (179 of the patch and 6 delay cells on the
-LLR RAMs' write data pins, which lift hold there from +0.0004 ns to at
-least +0.101 ns at the fast corner), 0 removed, resized or moved, and 466
-nets rerouted. 13 antenna diodes of the new routes, which sign-off leaves
-out of its count as it does fill, come on top (`doc/plan.rst`, ECO 1).
+Every other check of sign-off passed in the twenty-fourth run, and every
+other own check (Gray buses at both corners, TopMetal2, scan shift through
+8 chains, the floorplan check, the chain description, each check's bad
+cases). The layout reuses the floorplan, pins, grid and spare cells of the
+earlier releases. Global routing needed two changes to the route stage
+(`runs/route_repaired_rtl.rst`): the fold channel between the fold banks
+was full on Metal3, so Metal3 now keeps an adjustment of 0.35, and a second
+repair on the second global routes catches nets that it detours. The ECO
+stage now has a third round, which delays the clock of
+`u_llr_buffer.held[10]` by two buffers, since the kit has no stronger cell
+for the gates of its count-to-held path, and buffers the few nets still
+over a limit.
 
-ECO 2 adds no cell, fill included, and no antenna diode. It uses
-`spare_14_12` (an AND-OR with `B1` on its tie-low, as the AND of the
-global page and word 0, 19 um from their decode), and `spare_4_12`,
-`spare_4_2` and `spare_4_5` (the new values of read data bits 1 and 0,
-52 to 113 um from the gates that they join), and leaves 506 spare gates
-free. On sign-off's parasitics, setup into `bus_rdata[1]` went from +0.903
-to +0.471 ns and into `bus_rdata[0]` from +1.194 to +0.941 ns at the slow
-corner, and hold there is unchanged; the design's worst setup (+0.044 ns)
-and hold (+0.031 ns) are unchanged (`doc/plan.rst`, ECO 2;
-`runs/signoff_twentyfirst.rst`).
+The sync loop misses the requirements' bound of 8 core cycles from a
+symbol's last slot to its correction at the four deskew stages: the
+correction comes 30 to 34 cycles after the slot ends (31 to 34 measured) and
+first moves symbol `m+3`, because the window closes only once every lane's
+entries past the slot have crossed into `clk_core` (`doc/plan.rst`, Close
+spacing and unit budgets; row 8 of `doc/design_review.rst`). The miss is
+listed in `signoff/pending`.
 
-| Target (specification) | Bound | Release 1.3 | Release 1.4 | Release 1.5 | Run |
-|---|---|---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | 26.668 Mb/s | 26.668 Mb/s | seventeenth and eighteenth runs, bench `workload` |
-| Setup, func, slow corner | slack not negative | +0.044 ns | +0.044 ns | +0.044 ns | seventeenth and eighteenth runs |
-| Hold, func and shift, slow and fast | slack not negative | +0.0004 ns worst (fast) | +0.031 ns worst (fast) | +0.031 ns worst (fast) | seventeenth and eighteenth runs |
-| Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | the same | the same | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | `clk_core` 0.392 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | `clk_core` 0.395 ns, the others the same | the same as release 1.4 | own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.249 ns | 2.252 ns | 2.252 ns | own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | the same | the same | own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | the same | the same | Gray bus report |
-| Starting utilization | 53% | 53% at RTL freeze; the present RTL fills the frozen outline to 54.1% at the floorplan | unchanged (62.1% once finished, fill left out) | unchanged | floorplan stage, floorplan check |
-| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | the same, kept by `[frozen]` | the same, kept by `[frozen]` | sign-off `goals`, `frozen` |
-| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW | the same | the same (94.9 mW) | `scripts/ir_report.py` |
-| Rail feeds | no rail fed from its ends alone | widest gap between feeds 75.6 um, longest end 73.9 um | the same | the same | floorplan check |
-| DRC and LVS | no marker | pass | pass | pass | sign-off |
-| Cells | about 31,000 (62,000 ceiling) | 60,037 synthesized, 55,894 without buffers and ties; 663 spare cells added in the layout | 60,251 synthesized from the patched RTL; 198 cells added by the ECO | 60,236 synthesized; no cell added, 4 spare gates used | sign-off `size` check, `[frozen]` figures |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | 100% and 85% | 100% and 85% | sign-off `mutants` |
-| Coverage | 90% lines and branches | 98.4% and 96.7% | 98.4% and 97.1% | 98.4% and 97.1% | sign-off `coverage` |
-| TopMetal2 | nothing of the block | 0 shapes | 0 shapes | 0 shapes | own TopMetal2 check |
-| Scan shift | every chain | 8 chains pass | 8 chains pass | 8 chains pass | own scan shift simulation |
+Releases 1.3 to 1.5 (release 1.3's layout, ECO 1 in free sites, ECO 2 in
+metal) rebuild at commit `58d7d93`, whose `make signoff` builds and signs
+off all three (last run in the twenty-first run, on a working build; the
+run from a clean checkout is open); their scripts, patches and configurations stay in `flow/`,
+`eco/` and `signoff/`, outside the build and CI. Their records are
+`runs/signoff_nineteenth.rst` to `runs/signoff_twentyfirst.rst`.
 
-Release 1.3's figures are the seventeenth and nineteenth runs', which equal
-the fifteenth run's record; release 1.4's are the eighteenth and nineteenth
-runs', on one database, with the ECO's own checks; release 1.5's are the
-twentieth and twenty-first runs' (sign-off figures of the twentieth, own
-checks of the twenty-first). Each run is listed in `runs/runs.csv` with a
-record in `runs/`.
+| Target (specification) | Bound | Release 1.5 | Release 1.6 (not signed off) | Run |
+|---|---|---|---|---|
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | 26.669 Mb/s | bench `workload`: 1.5 eighteenth run, 1.6 twenty-fourth |
+| Sync loop, from a symbol's last slot to its correction at all four deskew stages | 8 `clk_core` cycles | the same design, not measured | **not met**: 30 to 34 cycles (31 to 34 measured over 396 windows), first moving symbol `m+3` | bench `workload` with `--define LOOP_PROBE` at `9036616` |
+| Setup, func, slow corner | slack not negative | +0.044 ns | +0.0505 ns | 1.5 eighteenth run, 1.6 twenty-fourth |
+| Hold, func and shift, slow and fast | slack not negative | +0.031 ns worst (fast) | +0.031 ns worst | the same |
+| Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | the same | constraints, sign-off `sdc` check |
+| Skew, every domain | 0.6 ns | `clk_core` 0.395 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | **`clk_core` 0.616 ns**, lanes 0.028 to 0.154 ns, `hclk` 0.014 ns | own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.252 ns | 2.466 ns | own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | 1.023 to 1.053 ns | own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | at most 1.119 ns and 1.953 ns at slow, 0.470 ns and 0.789 ns at fast | Gray bus report |
+| Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | the same | sign-off `goals` |
+| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW | 0.118% and 0.136% (1.42 and 1.63 mV) on the two rails at 95.7 mW | 1.5 fifteenth run, 1.6 sign-off `ir` |
+| DRC and LVS | no marker | pass | pass | sign-off |
+| Electrical limits | slew, capacitance and fanout of the kit | pass | **3 pins at 2.519 ns** of slew against 2.507 ns (slow) | sign-off `electrical` |
+| Cells | about 31,000 (62,000 ceiling) | 60,236 synthesized; no cell added by ECO 2, 4 spare gates used | 61,351 synthesized; 663 spare cells, all free | sign-off `size` check |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | 100% and 85% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 98.4% and 97.1% | 98.8% and 97.4% | sign-off `coverage` |
+| TopMetal2 | nothing of the block | 0 shapes | 0 shapes | own TopMetal2 check |
+| Scan shift | every chain | 8 chains pass | 8 chains pass | own scan shift simulation |
+
+Release 1.5's figures are the eighteenth to twenty-first runs' (its
+layout and ECO 2's record); releases 1.3 and 1.4 are in the records of
+the fifteenth to nineteenth runs. Each run is listed in `runs/runs.csv`
+with a record in `runs/`.
 
 ### Release
 
-Release 1.5 (ECO 2) is prepared at commit `cdb7a33`; its sign-off from a
-clean checkout together with releases 1.3 and 1.4 has not been run (Open,
-below). Its RTL, flow scripts and constraints are release 1.4's, and
-everything that rebuilds releases 1.3 and 1.4 is kept as released; the
-change adds ECO 2's patch, scripts and configuration, the make targets that
-run them, and the own checks' count of used spares.
+Release 1.6 is not released yet; commit `d1ae52b` holds its RTL, flow
+and constraints as the twenty-fourth run judged them. Its RTL is release 1.5's (release 1.3's
+`rtl/` with ECO 1's and ECO 2's patches, folded in) with the four repairs.
+Its flow is release 1.3's, with two changes to the route stage: a second
+repair of slew and setup on the second global routes, and a Metal3
+adjustment of 0.35 in place of 0.5 (`runs/route_repaired_rtl.rst`). `make
+signoff` now lays out, signs off and checks this one layout.
 
-Release 1.4 is commit `c134fec`, signed off under `--release` by the
-nineteenth run; the commits after it add only run records and documents.
-Release 1.3 is commit `08805c1` (fifteenth
-and sixteenth runs), whose RTL and constraints release 1.4 keeps. Its flow
-scripts differ from release 1.3's only in a comment (the header of
-`flow/spare_cells.tcl`) and in the make targets that name the final
-database and run the ECO; the rest of the change is the ECO's patch, its
-own scripts and configuration, sign-off settings shared by both
-configurations, and the own checks. The nineteenth run shows that the
-released database is rebuilt unchanged. `make views` builds the hand-off views of
-both layouts (`doc/integration.rst`, Hand-off views and ECO 1). Release 1.2
-(commit `11ca740`, fourteenth run) and 1.1 (commit `e2a06d0`, tenth and
-twelfth runs) came before; release 1.0 (commit `cd1faa4`) was not signed
-off.
+Release 1.5 is commit `cdb7a33` (twentieth and twenty-first runs), release
+1.4 commit `c134fec` (nineteenth run) and release 1.3 commit `08805c1`
+(fifteenth and sixteenth runs). Releases 1.4 and 1.5 were ECOs on release
+1.3's layout; all three rebuild at commit `58d7d93`. Release 1.2 (commit
+`11ca740`, fourteenth run) and 1.1 (commit `e2a06d0`, tenth and twelfth
+runs) came before; release 1.0 (commit `cd1faa4`) was not signed off.
 
 ### RTL freeze and later changes
 
@@ -165,12 +143,38 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   to R4);
 - one Gray time base register for each lane, kept apart in synthesis and
   placed beside that lane's synchronizer (Gray bus report of the seventh
-  run: 1.698 to 1.765 ns of spread from one shared register).
+  run: 1.698 to 1.765 ns of spread from one shared register);
+- ECO 1's counter clear and ECO 2's `ID` version, folded into `rtl/`, and
+  release 1.6's four repairs with `ID` version 3 (the table above).
 
-The bench, coverage and mutants pass after them (fifteenth run).
+The bench, coverage and mutants pass after them (fifteenth run, and
+the twenty-second and twenty-fourth runs for release 1.6).
 
 ### Closed
 
+- Release 1.6's four repairs, each with its scenario written from the
+  specification and seen to fail on release 1.5's RTL: `hreset_abandon`
+  failed in 3 of 80 write placements and 6 of 40 read placements,
+  `offset_step` stopped the closes within 0 to 9 repetitions, `skip_pending`
+  ended every second request at once and masked every event of the
+  skipped lane after its clock returned, and `enable_close` wrote window
+  m+1's word for window m. A first form of the deskew repair, which formed
+  the held event's time with the correction of the next cycle, was caught
+  by `symbol_hist`'s assertion of an event placed in a half at its close in
+  `offset_step`, and now uses the correction that the progress compare uses.
+  `offset_step` passes on 16 seeds. The bench keeps 12 runs.
+- A surviving mutant of the new skip logic (a skip that leaves lane 0's
+  toggle flipped) is now caught: `skip_pending` also stops lanes 0 and 3
+  together, and fails with that mutant and its snapshot twin applied by
+  hand.
+- The specification's statements that readers found false or missing:
+  the first access after `rst_n` (ERROR at the first two edges, ERROR or
+  served at the third), the lane reset's 2 to 3 lane cycles, the trim with
+  one running lane, the close 24 to 28 cycles after a window's last slot
+  and the word 44 to 48 cycles after it, `I` before `P`, writes of
+  `LOOP_CTRL` and the tracking settings near a close, the trim's timing,
+  `enable` falling after a close, dead slots after every rise of `enable`,
+  every word access crossing to the core, and unlisted bits reading 0.
 - ECO 2 (release 1.5): the version field of `ID` and its table of releases
   in the specification, reviewed by one reviewer from the requirements'
   part on the specification and the register map (rows V1 to V4 of
@@ -267,46 +271,51 @@ The bench, coverage and mutants pass after them (fifteenth run).
 
 ### Open
 
-- The sign-off of all three configurations by one `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout has not been run. The
-  twenty-first run signed all three off on the working build without
-  rebuilding a layout; the clean run takes about 3.5 hours.
+- The sync loop's bound of 8 cycles from a symbol's last slot to its
+  correction is missed (30 to 34 cycles), as the Status section gives; it
+  stands in `signoff/pending`.
+- Release 1.6 is not signed off (the Status section): one net of the fold
+  unit at 2.519 ns of slew against 2.507 ns, `clk_core` skew 0.616 ns
+  against 0.6 ns from the useful-skew buffers of `u_llr_buffer.held[10]`,
+  whose count-to-held path misses setup by 0.097 ns without them, and
+  gatesim's run `drift,track_low_signal` at its second seed, which stands
+  in `signoff/pending`. Its `make signoff` from a clean checkout and
+  `--release` have not been run, and `runs/signoff.csv` still holds
+  release 1.3's record, since the record that the twenty-fourth run wrote
+  in its clone comes from a layout that fails.
+- `track_low_signal` loses lock for some photon draws (1 of 16 seeds of
+  the scenario alone, on release 1.5's RTL too); the cause, the tracking
+  rule's margin or the tracker, is not yet found.
+- The clean-checkout `make signoff SIGNOFF_FLAGS=--release` of releases 1.3
+  to 1.5 at commit `58d7d93` was not run; their last sign-off is the
+  twenty-first run, on a working build.
 - `LLR_DROPPED` near saturation is not tested: the bench drops 512 words in
   one cycle from counts 0 and 512, and reaching 2^32 - 1 would take about
   8.4 million such drops. A clearing write in exactly the cycle of a 512-word
   drop was not hit either: the specification places the clear anywhere in
   its window, and the bench's nearest clear came 6 core cycles from the
   drop (review row E5).
-- CI from an empty home on an idle machine took 19.7 minutes (8 cores,
-  commit `cdb7a33`), just under the 20-minute aim. The flow through
-  placement alone took 19.7 of them, so running the configurations' items
-  beside it leaves no more to gain there.
-- `flow/eco2.mk` repeats the shape of `flow/eco1.mk`'s check, view and
-  sign-off targets, and `flow/eco2_splice.py` the shape of a wire walk in
-  `scripts/same_layout.py`; ECO 1's files stay as released.
-- Release 1.3's layout was rebuilt in the seventeenth and nineteenth runs
-  with the same database and the fifteenth run's figures and counts, but it
-  could not be compared with the fifteenth or sixteenth run's database,
-  whose build folders were not kept (`runs/signoff_seventeenth.rst` gives
-  digests for later runs).
+- The fall of `enable` within 8 cycles after a close, which the
+  specification now says may lose that close's step and slip count, is not
+  tested. Nor is the `hresetn` abandon at the third `hclk` edge after
+  `rst_n` rises, where the specification allows ERROR or service.
+- The testbench scenarios repeat the shape of their set-up lines (lane
+  periods, generator settings, start), which `duplicates` lists;
+  `flow/eco2.mk` repeats the shape of `flow/eco1.mk`, and
+  `flow/eco2_splice.py` the shape of a wire walk in `scripts/same_layout.py`.
 - The specification gives no delay from an event to its count, so the
-  testbench allows 8 core cycles (E8). None of sign-off's sampled mutants
-  fell in ECO 1's new lines of `csr`; a `csr` whose clear wins over the
-  clearing cycle's increment was tried by hand and failed the patch's
-  assertions.
-- Release 1.3's own ECO stage (`flow/eco.tcl`, frozen with the release)
-  still legalizes the layout by itself during hold repair, and its global
-  route estimate still reads the LLR buffer's count-to-held path about 1 ns
-  worse than the routed extraction. ECO 1 places around locked start cells
-  and judges timing on extracted parasitics only.
-- `flow/eco1_steps.tcl` repeats 16 lines of the released `flow/eco.tcl`
-  (rerouting and antenna rounds), which stays as it is with the release.
-- Three mutants survive within the bars (thirteenth to twentieth runs):
-  101 (a deskew compare whose only effect is a delay within the
-  specification's 8-cycle bound), 103 (`hrdata` between transfers, which
-  the specification leaves open) and 107 (no effect at a port found). The
-  reasons are in `runs/signoff_thirteenth.rst`.
-
+  testbench allows 8 core cycles (E8).
+- The route stage's repair on global routes still legalizes with the
+  detailed placer's full reach, and the flow's own ECO stage (`flow/eco.tcl`)
+  still legalizes by itself during hold repair; the global route estimate
+  reads setup about 0.6 to 1 ns worse than the routed extraction.
+- Mutants that survive within the bars (twenty-second and twenty-fourth
+  runs): 101 (a deskew compare whose only effect is a delay within the
+  specification's 8-cycle bound), 104 (`hrdata` after a write, which the
+  specification leaves open) and 108 (`bus_wdata` taken again while the
+  last acknowledge is still high, no effect at a port found).
+  `runs/signoff_thirteenth.rst` gives the reasons for the like survivors of
+  earlier runs.
 ## Test command
 
     make ci
@@ -318,28 +327,17 @@ scan stitching with its checks: unconstrained endpoints and constraints that
 match nothing in both modes, legal macros, whole supply nets, `signoff run
 --early` on the placed database, and the floorplan check (outline, pins,
 layers, every rail's feeds, the spare cells, scan flops) with its bad cases.
-It also builds ECO 1's and ECO 2's patched sources (`make eco1-source`,
-`make eco2-source`) and runs `signoff run --only lock,design,bench` with
-each ECO's configuration. The configurations' items, the four-state check
-and the flow run side by side, each step's time in its result. It prints
-`N passed, N failed`. `.ci/run` calls it. From an empty home on an
-otherwise idle machine, on 8 cores, it took 19 minutes 45 seconds at commit
-`cdb7a33`: the flow 1,184 s, the release's items 558 s, ECO 1's 167 s and
-ECO 2's 204 s beside it, the four-state check 3 s. Later commits changed
-only the wording of its progress lines.
+The sign-off items, the four-state check and the flow run side by side, each
+step's time in its result. It prints `N passed, N failed`. `.ci/run` calls
+it. At commit `519ff9b`, from an empty home on 8 cores beside a layout run
+on 7 other cores, it took 12 minutes: the flow 723 s and sign-off's items 420 s beside
+it.
 
 `make signoff` builds everything from a clean build folder, runs `signoff run
 signoff/carabid_pcr.toml`, then each own check on its own (clock trees, Gray
 buses at both corners, TopMetal2, scan shift through every chain, the
 floorplan check, each check's bad cases) and builds and checks the hand-off
-views. Once sign-off has extracted the released layout, it builds ECO 1 on
-it beside that work (`make signoff-eco1`), runs `signoff run
-signoff/carabid_pcr_eco1.toml`, the same own checks on the ECO's final
-database, the hold report of the delayed endpoints, and the ECO's views.
-Once ECO 1's sign-off has extracted ECO 1's layout, it builds ECO 2 on it
-(`make signoff-eco2`), runs `signoff run signoff/carabid_pcr_eco2.toml`, the
-own checks on ECO 2's final database, the timing of the changed read paths
-before and after, and ECO 2's views.
+views.
 
 ## Required tools
 
@@ -360,8 +358,8 @@ before and after, and ECO 2's views.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configurations of the release and of ECOs 1 and 2, their shared settings, locked limits, pending list |
-| `eco/` | ECO 1's and ECO 2's patches of the RTL, model and testbench |
+| `signoff/` | sign-off configuration of the release, those of ECOs 1 and 2 (run at commit `58d7d93`), their shared settings, locked limits, pending list |
+| `eco/` | ECO 1's and ECO 2's patches of release 1.3's RTL, model and testbench, folded into `rtl/` and `tb/` since; they apply at commit `58d7d93` |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 
@@ -375,21 +373,12 @@ before and after, and ECO 2's views.
     make global-route # global route and its repair alone, to judge a change
     make route eco    # detailed routing, then the ECO on the extracted layout
     make layout       # finishing and GDS
-    make views        # hand-off views into build/flow/views, and ECO 1's and ECO 2's
-                      # into build/eco1/views and build/eco2/views (needs sign-off's
-                      # parasitics of the release and of ECO 1)
-    make eco1-source  # ECO 1's patched sources in build/eco1/source
-    make eco1-layout  # ECO 1 on the released database, to GDS in build/eco1
-    make signoff-eco1 # ECO 1 from the released layout: build, sign-off, own checks, views
-    make eco2-source  # ECO 2's patched sources in build/eco2/source
-    make eco2-layout  # ECO 2 in metal on ECO 1's database, to GDS in build/eco2
-    make signoff-eco2 # ECO 2 from ECO 1's layout: build, sign-off, own checks, views
+    make views        # hand-off views into build/flow/views (needs sign-off's parasitics)
     make signoff      # everything from a clean build, sign-off, own checks, views
                       # (KEEP_BUILD=1 keeps unchanged stages; SIGNOFF_FLAGS=--record
                       # writes runs/signoff.csv; SIGNOFF_FLAGS=--release judges
                       # the release bars)
     make spare-table  # spare cell table of the integration notes, from the layout
-                      # and ECO 2's
     make cell-counts  # cells by unit at FIFO depths 8, 16 and 24
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the
