@@ -82,7 +82,10 @@ puts "eco: $sized drivers of [dict size $drivers] within a tenth of a slew or ca
 # upsizing, and in the twenty-second run two nets round the fold channel
 # read 3.1 ns of slew and 335 fF at sign-off. Every other net is held, since
 # a repair of the whole design put 0.6 ns on the LLR buffer's paths in the
-# twenty-third run, mostly for fanout that sign-off does not count.
+# twenty-third run, mostly for fanout that sign-off does not count. With
+# no margin it only resized the driver of a fold channel net that the
+# twenty-fourth run then read at 2.519 ns against 2.507 ns, so it repairs
+# these nets to four fifths of each limit.
 set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)}]
 if {$last_round} {
   remove_fillers
@@ -99,7 +102,7 @@ if {$last_round} {
     $net setDoNotTouch 1
     lappend held $net
   }
-  repair_design -slew_margin 0 -cap_margin 0
+  repair_design -slew_margin 20 -cap_margin 20
   foreach net $held { $net setDoNotTouch 0 }
   puts "eco: [dict size $over] nets over a limit given to repair_design"
 }
@@ -142,37 +145,6 @@ foreach pin [get_pins -hierarchical */CLK] {
   incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers added beside registers for pin slew"
-
-# In the last round, delay the clock of each register whose setup the first
-# rounds left within the margin, where the paths from it and the hold of the
-# paths into it leave room. The kit has no stronger NAND3, NAND4, XNOR2 or
-# O21AI, which drive the LLR buffer's count-to-held path, and sizing stopped
-# there at -0.097 ns in both earlier rounds. Two buffers in series give the
-# register about 0.2 ns.
-proc worst_slack {paths} {
-  if {![llength $paths]} { return 1e9 }
-  return [get_property [lindex $paths 0] slack]
-}
-if {$last_round} {
-  set skewed {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0.05] {
-    set cell [get_cells -of_objects [get_property $path_end endpoint]]
-    set clock_pin [get_pins -of_objects $cell -filter "name==CLK"]
-    if {$clock_pin eq ""} continue
-    set data_pin [get_property $path_end endpoint]
-    set from_setup [worst_slack [find_timing_paths -from $clock_pin -path_delay max -corner slow]]
-    set to_hold [expr {min([worst_slack [find_timing_paths -to $data_pin -path_delay min -corner fast]],
-                            [worst_slack [find_timing_paths -to $data_pin -path_delay min -corner slow]])}]
-    if {$from_setup < 1.0 || $to_hold < 0.3} continue
-    set inst [sta::sta_to_db_inst $cell]
-    foreach stage {a b} {
-      set buffer [insert_clock_buffer [[ord::get_db] findMaster sg13g2_buf_1] "clkbuf_skew_[llength $skewed]_$stage" $inst]
-      lappend clock_nets_changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
-    }
-    lappend skewed [$inst getName]
-  }
-  puts "eco: [llength $skewed] registers given a later clock: $skewed"
-}
 
 # Repair setup, then hold
 if {!$last_round} {

@@ -24,10 +24,14 @@ module llr_buffer (
   logic [9:0]  write_pointer;
   logic [9:0]  fetch_pointer;
   logic [10:0] held;
-  logic [10:0] held_kept;
+  logic [10:0] held_next;
+  logic [10:0] held_less_fetched;
   logic [10:0] held_less_unfetched;
+  logic [10:0] held_less_unfetched_taken;
   logic [10:0] held_less_written;
-  logic [10:0] held_taken;
+  logic [10:0] held_less_written_taken;
+  logic [10:0] held_plus;
+  logic [10:0] held_minus;
   logic [10:0] unfetched;
   logic [8:0]  position;
   logic        discarding;
@@ -65,6 +69,8 @@ module llr_buffer (
   logic [8:0]  written;
   logic [10:0] discard;
   logic        partial_taken;
+  logic [9:0]  dropped_partial;
+  logic [9:0]  dropped_written;
 
   always_comb begin
     take = llr_valid && llr_ready;
@@ -89,6 +95,10 @@ module llr_buffer (
       discard = 11'(written);
     end
 
+    // The words that a rise drops, formed beside the compare that picks one
+    dropped_partial = 10'(unfetched) + 10'(4'(rollback) + 4'(word_valid));
+    dropped_written = 10'(written) + 10'(word_valid);
+
     // Clock each RAM only when it may be written or read. The gate's enable
     // is a superset of the accesses, taken from registers alone, because the
     // gate sits early on the clock tree and its setup comes before the
@@ -101,25 +111,27 @@ module llr_buffer (
     end
   end
 
-  // Count the held words without the decoder's take, then select on it. The
-  // take comes from llr_ready late in the cycle, so it only picks the result.
-  // Both counts after a discard are formed beside the compare that chooses
-  // between them, which keeps the compare off the subtraction's carry.
+  // Count the held words for each outcome, with and without the decoder's
+  // take, then select. The take comes from llr_ready late in the cycle and
+  // the discard compare from the rollback's carry, so both only pick among
+  // counts formed beside them (-rollback - 1 is ~rollback).
   always_comb begin
-    held_less_unfetched = (held - unfetched) - 11'(rollback);
+    held_less_fetched = held - unfetched;
+    held_less_unfetched = held_less_fetched - 11'(rollback);
+    held_less_unfetched_taken = held_less_fetched + ~11'(rollback);
     held_less_written = held - 11'(written);
-    if (rx_enable_rise) begin
-      if (partial_taken) begin
-        held_kept = held_less_unfetched;
-      end else begin
-        held_kept = held_less_written;
-      end
-    end else if (overflow_now) begin
-      held_kept = held_less_written;
+    held_less_written_taken = held + ~11'(written);
+    held_plus = held + 11'd1;
+    held_minus = held - 11'd1;
+    if (rx_enable_rise && partial_taken) begin
+      held_next = take ? held_less_unfetched_taken : held_less_unfetched;
+    end else if (rx_enable_rise || overflow_now) begin
+      held_next = take ? held_less_written_taken : held_less_written;
+    end else if (write) begin
+      held_next = take ? held : held_plus;
     end else begin
-      held_kept = held + 11'(write);
+      held_next = take ? held_minus : held;
     end
-    held_taken = held_kept - 11'd1;
   end
 
   // Write side, counts and discards
@@ -139,9 +151,9 @@ module llr_buffer (
       position <= '0;
       discarding <= 1'b0;
       drop_add <= (discard != 11'd0) || word_valid;
-      drop_count <= 10'(discard) + 10'(word_valid);
+      drop_count <= partial_taken ? dropped_partial : dropped_written;
       overflow <= 1'b0;
-      held <= take ? held_taken : held_kept;
+      held <= held_next;
       if (partial_taken) begin
         write_pointer <= {~write_pointer[9], 9'd0};
         fetch_pointer <= {~write_pointer[9], 9'd0};
@@ -162,12 +174,12 @@ module llr_buffer (
       // Free the words of the codeword being written when a word finds the buffer full
       if (overflow_now) begin
         write_pointer <= write_pointer - 10'(written);
-        held <= take ? held_taken : held_kept;
+        held <= held_next;
         unfetched <= unfetched - 11'(written) - 11'(fetch);
         discarding <= (position != 9'd511);
       end else begin
         write_pointer <= write_pointer + 10'(write);
-        held <= take ? held_taken : held_kept;
+        held <= held_next;
         unfetched <= unfetched + 11'(write) - 11'(fetch);
         if (word_valid && boundary) begin
           discarding <= 1'b0;
