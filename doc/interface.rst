@@ -534,9 +534,20 @@ steps per symbol, which gives the rule::
    TRACK_THRESHOLD <= (N - 1)*k / 0.768 = 1.30*(N - 1)*k
 
 A lane that meets it follows within a quarter slot. A lower threshold follows
-more closely but lets photon noise move the trim more. The reset value of 32
-suits four running lanes with at least 8.2 signal photons per lane per symbol.
-Four lanes with 4 photons each need 15 or less. With one running lane, ``d``
+more closely but lets photon noise move the trim more.
+
+The rule takes the other lanes' ``e`` as averaging 0, and it is the shared
+loop (`Slot synchronization`_, ``LOOP_CTRL.enable`` set) that keeps the
+pulses of the lanes balanced between the early and late halves of their
+slots. With the loop off, the trims also move the lanes that have no drift
+towards a drifting one, since ``d`` follows the mean of the lanes, and at a
+few photons per lane per symbol the lanes can come to count early (or late)
+together for hundreds of closes. ``d`` then shows no difference between
+them, and a drifting lane can leave its quarter slot and lose its slot
+although the threshold meets the rule. The rule is for the loop on.
+
+The reset value of 32 suits four running lanes with at least 8.2 signal
+photons per lane per symbol. Four lanes with 4 photons each need 15 or less. With one running lane, ``d``
 is 0, so the trim moves only while ``acc`` is at or beyond the threshold, and
 at every close with a threshold of 0.
 

@@ -30,8 +30,8 @@ module llr_buffer (
   logic [10:0] held_less_unfetched_taken;
   logic [10:0] held_less_written;
   logic [10:0] held_less_written_taken;
-  logic [10:0] held_plus;
-  logic [10:0] held_minus;
+  logic [10:0] held_kept;
+  logic [10:0] held_taken;
   logic [10:0] unfetched;
   logic [8:0]  position;
   logic        discarding;
@@ -112,26 +112,28 @@ module llr_buffer (
   end
 
   // Count the held words for each outcome, with and without the decoder's
-  // take, then select. The take comes from llr_ready late in the cycle and
-  // the discard compare from the rollback's carry, so both only pick among
-  // counts formed beside them (-rollback - 1 is ~rollback).
+  // take, then select on the take. The take comes from llr_ready late in
+  // the cycle and the discard compare from the rollback's carry, so both
+  // only pick among counts formed beside them (-rollback - 1 is ~rollback).
+  // No count is the register itself, which would make the take a register
+  // enable ahead of the selection.
   always_comb begin
     held_less_fetched = held - unfetched;
     held_less_unfetched = held_less_fetched - 11'(rollback);
     held_less_unfetched_taken = held_less_fetched + ~11'(rollback);
     held_less_written = held - 11'(written);
     held_less_written_taken = held + ~11'(written);
-    held_plus = held + 11'd1;
-    held_minus = held - 11'd1;
     if (rx_enable_rise && partial_taken) begin
-      held_next = take ? held_less_unfetched_taken : held_less_unfetched;
+      held_kept = held_less_unfetched;
+      held_taken = held_less_unfetched_taken;
     end else if (rx_enable_rise || overflow_now) begin
-      held_next = take ? held_less_written_taken : held_less_written;
-    end else if (write) begin
-      held_next = take ? held : held_plus;
+      held_kept = held_less_written;
+      held_taken = held_less_written_taken;
     end else begin
-      held_next = take ? held_minus : held;
+      held_kept = held + 11'(write);
+      held_taken = held - 11'(!write);
     end
+    held_next = take ? held_taken : held_kept;
   end
 
   // Write side, counts and discards
