@@ -287,6 +287,53 @@ foreach {cell port} [concat $tie_low $tie_high] {
   repair_tie_fanout -separation 5 $library/$cell/$port
 }
 
+# Share one tie cell among neighbouring SRAM pins of the same value. Each
+# SRAM has about 250 tied pins (BIST, bit masks and the read port's data
+# in), and the rows under its pins hold the capture registers and pin
+# buffers, so legalization put 1,342 of 1,524 tie cells over 15 um from
+# their pin. Their wires ran along the channel between the fold banks,
+# where the address pins of both banks meet, and the global routing after
+# repair overflowed there by 1 to 7 (runs/route_shared_ties.rst). A group
+# is up to 8 pins of one SRAM edge within 12 um.
+set shared_tie_span 12000
+set shared_tie_pins 8
+set ties_removed 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} continue
+  foreach {cell port} [concat $tie_low $tie_high] {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $sram && [[[$other getInst] getMaster] getName] eq $cell} {
+          lappend pins [list [[$iterm getBBox] xMin] $iterm [$other getInst]]
+        }
+      }
+    }
+    set group {}
+    foreach pin [concat [lsort -integer -index 0 $pins] {{}}] {
+      if {[llength $group] && ([llength $pin] == 0 || [llength $group] == $shared_tie_pins ||
+                                [lindex $pin 0] - [lindex $group 0 0] > $shared_tie_span)} {
+        set keep [lindex $group [expr {[llength $group] / 2}]]
+        set shared [[lindex $keep 1] getNet]
+        foreach member $group {
+          if {$member eq $keep} continue
+          set old_net [[lindex $member 1] getNet]
+          [lindex $member 1] disconnect
+          [lindex $member 1] connect $shared
+          odb::dbInst_destroy [lindex $member 2]
+          odb::dbNet_destroy $old_net
+          incr ties_removed
+        }
+        set group {}
+      }
+      if {[llength $pin]} { lappend group $pin }
+    }
+  }
+}
+puts "scan: $ties_removed SRAM tie cells merged into their neighbours'"
+
 # Buffer the scan enable and the long scan wires, then legalize
 estimate_parasitics -placement
 repair_design
