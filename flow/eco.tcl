@@ -87,9 +87,13 @@ puts "eco: $sized drivers of [dict size $drivers] within a tenth of a slew or ca
 # twenty-fourth run then read at 2.519 ns against 2.507 ns, so it repairs
 # these nets to four fifths of each limit.
 set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)}]
+# Every round opens the incremental routing here, ahead of every new cell,
+# so that the router routes each new net: clock buffers beside registers,
+# made before it in the first rounds, were left open in 4 nets of release
+# 1.6's second layout (twenty-sixth run).
+remove_fillers
+global_route -start_incremental
 if {$last_round} {
-  remove_fillers
-  global_route -start_incremental
   set over [dict create]
   foreach name [dict keys $drivers] {
     foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
@@ -147,10 +151,6 @@ foreach pin [get_pins -hierarchical */CLK] {
 puts "eco: $clock_buffers clock buffers added beside registers for pin slew"
 
 # Repair setup, then hold
-if {!$last_round} {
-  remove_fillers
-  global_route -start_incremental
-}
 # Setup by sizing alone, with no pin swap in the last pass either: a pin
 # swap or a clone leaves nets whose extracted
 # wires no longer match their pins, and the resizer then judges them
