@@ -93,7 +93,40 @@ set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROU
 # 1.6's second layout (twenty-sixth run).
 remove_fillers
 global_route -start_incremental
+set rerouted_nets {}
 if {$last_round} {
+  # Give these SRAM pins a tie cell of their own. They share one with a
+  # neighbouring pin (flow/scan_stitch.tcl), and the router joined
+  # B_DIN[24] of LLR RAM 0 to the shared net through the next pin's shape,
+  # which extraction does not follow: sign-off's parasitics check read the
+  # net as partial in release 1.6's second layout (twenty-seventh run).
+  set own_tie_pins {{u_llr_buffer.u_llr_ram0.u_macro B_DIN[24]}}
+  set own_ties 0
+  foreach pin $own_tie_pins {
+    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+    set shared [$iterm getNet]
+    set tie_master ""
+    foreach other [$shared getITerms] {
+      if {[$other isOutputSignal]} { set tie_master [[$other getInst] getMaster] }
+    }
+    if {$tie_master eq "" || ![string match sg13g2_tie* [$tie_master getName]]} {
+      error "eco: [join $pin /] is not on a tie net"
+    }
+    set output [lindex [concat $tie_low $tie_high] [expr {[lsearch [concat $tie_low $tie_high] [$tie_master getName]] + 1}]]
+    set tie [odb::dbInst_create $block $tie_master "eco_tie_$own_ties"]
+    set net [odb::dbNet_create $block "eco_tie_${own_ties}_net"]
+    $iterm disconnect
+    $iterm connect $net
+    [$tie findITerm $output] connect $net
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set y [expr {[$box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMax] + 5000 : [$macro_box yMin] - 10000}]
+    $tie setLocation [$box xMin] $y
+    $tie setPlacementStatus PLACED
+    lappend rerouted_nets $shared $net
+    incr own_ties
+  }
+  puts "eco: $own_ties SRAM pins given a tie cell of their own"
   set over [dict create]
   foreach name [dict keys $drivers] {
     foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
@@ -180,7 +213,7 @@ global_connect
 # cells that kept their master; their nets are taken too, as are the clock
 # nets that changed pins above.
 set touched [dict create]
-foreach net $clock_nets_changed { dict set touched [$net getName] $net }
+foreach net [concat $clock_nets_changed $rerouted_nets] { dict set touched [$net getName] $net }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set moved [expr {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]}]
