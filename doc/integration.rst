@@ -469,8 +469,9 @@ Release 1.6's views are built by ``make views`` into ``build/flow/views/``
 ``flow/``, ``eco/`` and ``signoff/``. They rebuild at commit ``58d7d93``,
 whose ``make signoff`` builds release 1.3, ECO 1 and ECO 2 and their views
 in ``build/flow/views/``, ``build/eco1/views/`` and ``build/eco2/views/``.
-That build from a clean checkout has not been run; the twenty-first
-sign-off run signed all three off on a working build.
+From a clean checkout at that commit it rebuilt all three and gave
+SIGNOFF PASS under the release bars for each, with every own check and
+view (twenty-fifth sign-off run).
 
 Spare cells
 -----------
@@ -496,16 +497,18 @@ release 1.6's final layout.
 Open items
 ----------
 
-Release 1.6 is not signed off. In the twenty-fourth sign-off run (commit
-``d1ae52b``) three input pins on one net of the fold unit read 2.519 ns of
-slew at the slow corner against the limit of 2.507 ns, and the testbench
-run ``drift,track_low_signal`` fails at the netlists with the second seed
-that sign-off gives it, where lanes at +100 and -100 ppm with 2 signal
-photons a symbol and a tracking threshold of 7 lose their quarter-slot
-lock. That second miss also shows with release 1.5's RTL under the same
-photon draws, so the repairs did not cause it; whether the tracking rule
-lacks margin for photon noise or the tracker has a fault is not yet known. Until both close, parts of releases 1.3 to 1.5 remain the
-signed-off ones, with the faults that `Releases`_ lists.
+Release 1.6 is not signed off. In the twenty-eighth sign-off run (commit
+``6a14ac9``) every check passed but one, and so did every own check: the
+testbench run ``drift,track_low_signal`` fails at the netlists with the
+second seed that sign-off gives it. With the shared loop off, 2 signal
+photons a lane a symbol and a tracking threshold of 7, the lanes at +100
+and -100 ppm lose their quarter-slot lock for some draws of the photons,
+because all lanes come to count early (or late) together and the lane
+tracking then sees no difference between them. With the loop
+on, the same draws keep their lock; the specification gives the threshold
+rule for the loop on (Lane tracking). Until that miss closes, parts of
+releases 1.3 to 1.5 remain the signed-off ones, with the faults that
+`Releases`_ lists.
 
 The sync loop misses the requirements' bound of 8 core cycles from a
 symbol's last slot to its correction: the correction reaches the deskew

@@ -50,3 +50,13 @@ route_metal3_adjustment,global route,-0.676,-3.61,0.209,0,n/a,n/a,"Metal3 adjust
 signoff_twentysecond,make signoff KEEP_BUILD=1 --record (GDS),-0.018,-0.018,0.031,0,0,1174600,"release 1.6 layout at commit 519ff9b (Metal3 0.35, second global-route repair, three ECO rounds): SIGNOFF FAIL, 23 passed; the last round's skew buffer net unrouted (routing, lvs, parasitics), held[10] setup -0.018 ns, two fold channel nets over slew and capacitance (3.119 ns, 334.8 fF), gatesim track_low_signal at its second seed; DRC, antenna, IR, power, bench, coverage, mutants pass"
 signoff_twentythird,signoff --record (stopped after timing),-0.608,-3.449,n/a,0,n/a,n/a,"last ECO round at 3114bd1 with repair_design on the whole design: skew nets routed (parasitics pass) but 10 endpoints of the LLR buffer at -0.608 ns and 3 pins at 2.519 ns of slew (limit 2.507); stopped"
 signoff_twentyfourth,signoff --record (GDS),0.0505,0,0.031,0,0,1174600,"release 1.6 layout at commit d1ae52b (last ECO round: repair_design on 5 nets over a limit, two skew buffers on held[10]): SIGNOFF FAIL, 27 passed; electrical 3 pins at 2.519 ns (limit 2.507); gatesim open on the pending track_low_signal row; own clock-tree check fails clk_core skew 0.616 ns against 0.6 ns; other own checks and views pass; record not kept"
+place_llr_take_enable,detailed placement,-0.315,-0.765,-0.228,n/a,n/a,1038015,"release 1.6, LLR buffer counts formed beside their selects (8df19b6): held became an enable flop on the take, llr_ready to held[9] -0.315 ns; stopped in the route stage"
+route_llr_counts,global route (stopped),-1.119,-42.797,-0.132,7,n/a,n/a,"9d32b70: placement +0.261 ns, LLR buffer class gone; after the first repair the full routing overflowed by 7 in the fold channel column x 374 to 389 um (GRT-0116)"
+gr_fold_region_adjustment,global route (stopped),n/a,n/a,n/a,0,n/a,n/a,"region adjustment over the fold channel: Metal2 12.9 M of resource against 0.21 M, not usable; stopped"
+gr_metal2_metal3,global route (stopped),n/a,n/a,n/a,1,n/a,n/a,"Metal2 0.6, Metal3 0.3, 100 congestion iterations: overflow 1 after repair (Metal5, same column)"
+gr_metal5,global route (stopped),n/a,n/a,n/a,3,n/a,n/a,"and Metal5 0.1: overflow 3 after repair (same column); half the nets there are SRAM tie nets"
+route_shared_ties,global route,-0.124,-1.015,-0.092,0,n/a,n/a,"e1878bc: neighbouring SRAM pins share a tie cell (1050 merged): no overflow in the three global routings; gate passed, detailed routing went ahead"
+signoff_twentyfifth,make signoff --release (clean checkout),0.043919,0,0.000355,0,0,1171400,"58d7d93 from an empty build: SIGNOFF PASS for release 1.3 (30), ECO 1 (31) and ECO 2 (31) under --release, record 20 of 20 each, every own check and view"
+signoff_twentysixth,signoff --record (GDS),0.055327,0,0.030094,0,0,1181700,"release 1.6 second layout at e1878bc (shared SRAM ties, LLR counts beside their selects, ECO without clock delay): SIGNOFF FAIL, 25 passed; 3 clock buffer nets of the first ECO round open (routing, lvs, parasitics), gatesim open on the pending track_low_signal row; electrical, slack, DRC, IR, mutants pass; record not kept"
+signoff_twentyseventh,signoff --record (GDS),0.052496,0,0.030348,0,0,1181800,"4c49d2f: the ECO rounds rerun on the twenty-sixth run's routes with the incremental routing opened first: SIGNOFF FAIL, 27 passed; parasitics: one shared SRAM tie net (net22035) extracted as partial, joined through the next pin's shape (lvs passes); gatesim open on the pending track_low_signal row"
+signoff_twentyeighth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181800,"release 1.6 at 6a14ac9 (last ECO round rerun with one SRAM pin on a tie cell of its own): SIGNOFF OPEN, 28 passed, gatesim open on the pending track_low_signal row; every own check and view passes (clk_core skew 0.532 ns); record not kept"

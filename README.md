@@ -11,8 +11,8 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of release 1.6 as the twenty-fourth
-sign-off run judged it (`runs/signoff_twentyfourth.rst`): the fold
+The picture is the routed layout of release 1.6 as the twenty-eighth
+sign-off run judged it (`runs/signoff_twentyeighth.rst`): the fold
 banks in the southwest, the LLR RAMs in the east column and the notch in
 the northwest.
 
@@ -34,36 +34,21 @@ outcome (`doc/interface.rst`), and the integration notes tell the chip team
 which releases have which faults and how software avoids them
 (`doc/integration.rst`, Releases).
 
-**Release 1.6 is not signed off.** Its layout is built and judged in the
-twenty-fourth sign-off run (`runs/signoff_twentyfourth.rst`), `make signoff
-KEEP_BUILD=1 SIGNOFF_FLAGS=--record` from a clone of commit `d1ae52b`:
-`SIGNOFF FAIL carabid_pcr (not signed off): 27 passed; failed: electrical;
-open: gatesim`. Electrical is one net of the fold unit, 3 pins at 2.519 ns
-of slew against 2.507 ns at the slow corner; gatesim is the pending row of
-`track_low_signal`. Setup reads +0.0505 ns and hold +0.031 ns. Its own checks add one more miss: the two clock
-buffers that the last ECO round put ahead of `u_llr_buffer.held[10]` give
-`clk_core` a skew of 0.616 ns against the specification's 0.6 ns (own
-clock-tree check, slow corner). So the fix of that path's setup must come
-another way, and the electrical miss of one net needs a stronger repair.
-
-| Run | Layout | Verdict | Failed |
-|---|---|---|---|
-| twenty-second (`519ff9b`) | three ECO rounds, one skew buffer | SIGNOFF FAIL, 23 passed | routing, lvs, parasitics (the skew buffer's net unrouted), slack (-0.018 ns), electrical (3.119 ns, 334.8 fF), gatesim |
-| twenty-third (`3114bd1`) | last round with `repair_design` on every net | stopped after timing | slack (-0.608 ns, 10 endpoints), electrical |
-| twenty-fourth (`d1ae52b`) | last round with `repair_design` on the 5 nets over a limit, two skew buffers | SIGNOFF FAIL, 27 passed | electrical (2.519 ns), gatesim open (pending); own check: `clk_core` skew 0.616 ns |
-
-Every other check of sign-off passed in the twenty-fourth run, and every
-other own check (Gray buses at both corners, TopMetal2, scan shift through
-8 chains, the floorplan check, the chain description, each check's bad
-cases). The layout reuses the floorplan, pins, grid and spare cells of the
-earlier releases. Global routing needed two changes to the route stage
-(`runs/route_repaired_rtl.rst`): the fold channel between the fold banks
-was full on Metal3, so Metal3 now keeps an adjustment of 0.35, and a second
-repair on the second global routes catches nets that it detours. The ECO
-stage now has a third round, which delays the clock of
-`u_llr_buffer.held[10]` by two buffers, since the kit has no stronger cell
-for the gates of its count-to-held path, and buffers the few nets still
-over a limit.
+**Release 1.6 is not signed off.** Its layout is judged in the
+twenty-eighth sign-off run (`runs/signoff_twentyeighth.rst`), `make
+signoff KEEP_BUILD=1 THREADS=7 SIGNOFF_FLAGS=--record` from a clone of
+commit `6a14ac9`:
+`SIGNOFF OPEN carabid_pcr (not signed off): 28 passed; open: gatesim`.
+Every check of sign-off passed but gatesim, whose one failing run,
+`drift,track_low_signal` at its second seed, stands in `signoff/pending`
+(Open, below): DRC, LVS, parasitics, electrical, timing in both modes
+(setup +0.0525 ns, hold +0.030 ns), IR, power (95.73 mW), bench (21 of
+21), coverage and mutants among them. Every own check passed as well: the
+clock trees (`clk_core` skew 0.532 ns, insertion 2.405 ns) and Gray buses
+at both corners, TopMetal2, scan shift through 8 chains, the floorplan
+check, the chain description, each check's bad cases, and the views with
+their bad inputs. Only `SIGNOFF PASS` signs the block off, so release 1.6
+waits on that scenario.
 
 The sync loop misses the requirements' bound of 8 core cycles from a
 symbol's last slot to its correction at the four deskew stages: the
@@ -73,31 +58,42 @@ entries past the slot have crossed into `clk_core` (`doc/plan.rst`, Close
 spacing and unit budgets; row 8 of `doc/design_review.rst`). The miss is
 listed in `signoff/pending`.
 
+| Run | Layout | Verdict | Failed |
+|---|---|---|---|
+| twenty-second (`519ff9b`) | three ECO rounds, one skew buffer | SIGNOFF FAIL, 23 passed | routing, lvs, parasitics (the skew buffer's net unrouted), slack (-0.018 ns), electrical (3.119 ns, 334.8 fF), gatesim |
+| twenty-third (`3114bd1`) | last round with `repair_design` on every net | stopped after timing | slack (-0.608 ns, 10 endpoints), electrical |
+| twenty-fourth (`d1ae52b`) | last round with `repair_design` on the 5 nets over a limit, two skew buffers | SIGNOFF FAIL, 27 passed | electrical (2.519 ns), gatesim open (pending); own check: `clk_core` skew 0.616 ns |
+| twenty-sixth (`e1878bc`) | second layout: LLR counts beside their selects, shared SRAM ties, no skew buffer | SIGNOFF FAIL, 25 passed | routing, lvs, parasitics (3 clock buffer nets of the first ECO round open), gatesim open (pending) |
+| twenty-seventh (`4c49d2f`) | the same routed database, ECO rounds rerun with the incremental routing opened first | SIGNOFF FAIL, 27 passed | parasitics (one shared SRAM tie net extracted as partial), gatesim open (pending) |
+| twenty-eighth (`6a14ac9`) | the twenty-seventh's second ECO round, last round rerun with one SRAM pin on a tie cell of its own | SIGNOFF OPEN, 28 passed | gatesim open (pending); every own check passes |
+
 Releases 1.3 to 1.5 (release 1.3's layout, ECO 1 in free sites, ECO 2 in
-metal) rebuild at commit `58d7d93`, whose `make signoff` builds and signs
-off all three (last run in the twenty-first run, on a working build; the
-run from a clean checkout is open); their scripts, patches and configurations stay in `flow/`,
-`eco/` and `signoff/`, outside the build and CI. Their records are
+metal) rebuild at commit `58d7d93`. Its `make signoff THREADS=7
+SIGNOFF_FLAGS=--release` from a clean checkout rebuilt all three and gave
+SIGNOFF PASS for each under the release bars, with record 20 of 20 and
+every own check and view (twenty-fifth run, `runs/signoff_twentyfifth.rst`).
+Their scripts, patches and configurations stay in `flow/`, `eco/` and
+`signoff/`, outside the build and CI. Their earlier records are
 `runs/signoff_nineteenth.rst` to `runs/signoff_twentyfirst.rst`.
 
-| Target (specification) | Bound | Release 1.5 | Release 1.6 (not signed off) | Run |
+| Target (specification) | Bound | Release 1.5 | Release 1.6 (not signed off; twenty-eighth run) | Run |
 |---|---|---|---|---|
-| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | 26.669 Mb/s | bench `workload`: 1.5 eighteenth run, 1.6 twenty-fourth |
+| Throughput on the LLR link | at least 26.66 Mb/s | 26.668 Mb/s | 26.669 Mb/s | bench `workload`: 1.5 eighteenth run, 1.6 twenty-eighth |
 | Sync loop, from a symbol's last slot to its correction at all four deskew stages | 8 `clk_core` cycles | the same design, not measured | **not met**: 30 to 34 cycles (31 to 34 measured over 396 windows), first moving symbol `m+3` | bench `workload` with `--define LOOP_PROBE` at `9036616` |
-| Setup, func, slow corner | slack not negative | +0.044 ns | +0.0505 ns | 1.5 eighteenth run, 1.6 twenty-fourth |
-| Hold, func and shift, slow and fast | slack not negative | +0.031 ns worst (fast) | +0.031 ns worst | the same |
+| Setup, func, slow corner | slack not negative | +0.044 ns | +0.0525 ns | 1.5 eighteenth run, 1.6 twenty-eighth |
+| Hold, func and shift, slow and fast | slack not negative | +0.031 ns worst (fast) | +0.030 ns worst | the same |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.225, 0.225, 0.45 and 1.2 ns; 0.05 ns | the same | constraints, sign-off `sdc` check |
-| Skew, every domain | 0.6 ns | `clk_core` 0.395 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | **`clk_core` 0.616 ns**, lanes 0.028 to 0.154 ns, `hclk` 0.014 ns | own clock-tree check |
-| Insertion, `clk_core` | 2.7 ns at slow | 2.252 ns | 2.466 ns | own clock-tree check |
-| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | 1.023 to 1.053 ns | own clock-tree check |
-| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | at most 1.119 ns and 1.953 ns at slow, 0.470 ns and 0.789 ns at fast | Gray bus report |
+| Skew, every domain | 0.6 ns | `clk_core` 0.395 ns, lanes 0.020 to 0.156 ns, `hclk` 0.014 ns | `clk_core` 0.532 ns, lanes 0.029 to 0.145 ns, `hclk` 0.009 ns | own clock-tree check |
+| Insertion, `clk_core` | 2.7 ns at slow | 2.252 ns | 2.405 ns | own clock-tree check |
+| Insertion, lane clocks | 1.2 ns at slow | 0.982 to 1.037 ns | 0.982 to 1.037 ns | own clock-tree check |
+| Gray bus spread and delay, both corners | 1.5 ns and 6 ns | at most 0.964 ns and 2.125 ns at slow, 0.369 ns and 0.845 ns at fast | at most 1.288 ns and 2.598 ns at slow, 0.487 ns and 1.059 ns at fast | Gray bus report |
 | Frozen outline | die area at most 3,586,764 um2 | 3,586,764 um2 (2,396.16 x 1,496.88 um) | the same | sign-off `goals` |
-| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW | 0.118% and 0.136% (1.42 and 1.63 mV) on the two rails at 95.7 mW | 1.5 fifteenth run, 1.6 sign-off `ir` |
+| Static IR drop | 3% per rail | `VDD` 0.146% (1.75 mV), `VSS` 0.130% (1.55 mV) at 94.9 mW | `VDD` 0.137% (1.65 mV), `VSS` 0.133% (1.60 mV) at 95.7 mW | 1.5 fifteenth run, 1.6 sign-off `ir` |
 | DRC and LVS | no marker | pass | pass | sign-off |
-| Electrical limits | slew, capacitance and fanout of the kit | pass | **3 pins at 2.519 ns** of slew against 2.507 ns (slow) | sign-off `electrical` |
-| Cells | about 31,000 (62,000 ceiling) | 60,236 synthesized; no cell added by ECO 2, 4 spare gates used | 61,351 synthesized; 663 spare cells, all free | sign-off `size` check |
+| Electrical limits | slew, capacitance and fanout of the kit | pass | pass | sign-off `electrical` |
+| Cells | about 31,000 (62,000 ceiling) | 60,236 synthesized; no cell added by ECO 2, 4 spare gates used | 61,460 synthesized; 663 spare cells, all free | sign-off `size` check |
 | Mutants | 26 of 30, 14 of 20 control | 100% and 85% (30 of 30, 17 of 20) | 100% and 85% | sign-off `mutants` |
-| Coverage | 90% lines and branches | 98.4% and 97.1% | 98.8% and 97.4% | sign-off `coverage` |
+| Coverage | 90% lines and branches | 98.4% and 97.1% | 98.8% and 97.8% | sign-off `coverage` |
 | TopMetal2 | nothing of the block | 0 shapes | 0 shapes | own TopMetal2 check |
 | Scan shift | every chain | 8 chains pass | 8 chains pass | own scan shift simulation |
 
@@ -108,13 +104,26 @@ with a record in `runs/`.
 
 ### Release
 
-Release 1.6 is not released yet; commit `d1ae52b` holds its RTL, flow
-and constraints as the twenty-fourth run judged them. Its RTL is release 1.5's (release 1.3's
-`rtl/` with ECO 1's and ECO 2's patches, folded in) with the four repairs.
-Its flow is release 1.3's, with two changes to the route stage: a second
-repair of slew and setup on the second global routes, and a Metal3
-adjustment of 0.35 in place of 0.5 (`runs/route_repaired_rtl.rst`). `make
-signoff` now lays out, signs off and checks this one layout.
+Release 1.6 is not released yet; commit `6a14ac9` holds its RTL, flow
+and constraints as the twenty-eighth run judged them. Its RTL is release
+1.5's (release 1.3's `rtl/` with ECO 1's and ECO 2's patches, folded in)
+with the four repairs and the LLR buffer's held count formed beside its
+selects, which `scripts/equiv_registers.sh` proves equal to the module
+before (every output and register next state; a changed count gives FAIL).
+Its flow is release 1.3's with these changes:
+
+- the scan stage lets neighbouring SRAM pins of one value share a tie cell
+  (`runs/route_shared_ties.rst`);
+- the route stage repairs slew and setup a second time on the second
+  global routes and leaves Metal3 an adjustment of 0.35
+  (`runs/route_repaired_rtl.rst`);
+- the ECO stage runs three rounds, each opening the incremental routing
+  before its first new cell; the last buffers the nets still over a limit
+  to four fifths of it and gives one SRAM pin a tie cell of its own (its
+  shared tie net was extracted as partial); no round delays a register's
+  clock.
+
+`make signoff` lays out, signs off and checks this one layout.
 
 Release 1.5 is commit `cdb7a33` (twentieth and twenty-first runs), release
 1.4 commit `c134fec` (nineteenth run) and release 1.3 commit `08805c1`
@@ -145,13 +154,37 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   placed beside that lane's synchronizer (Gray bus report of the seventh
   run: 1.698 to 1.765 ns of spread from one shared register);
 - ECO 1's counter clear and ECO 2's `ID` version, folded into `rtl/`, and
-  release 1.6's four repairs with `ID` version 3 (the table above).
+  release 1.6's four repairs with `ID` version 3 (the table above);
+- the LLR buffer's held count formed for each outcome with and without the
+  take, so that the discard compare and `llr_ready` only select
+  (`runs/route_shared_ties.rst`; equal to the module before by
+  `scripts/equiv_registers.sh`).
 
 The bench, coverage and mutants pass after them (fifteenth run, and
-the twenty-second and twenty-fourth runs for release 1.6).
+the twenty-second, twenty-fourth and twenty-sixth to twenty-eighth runs
+for release 1.6).
 
 ### Closed
 
+- The clean-checkout `make signoff SIGNOFF_FLAGS=--release` of releases
+  1.3 to 1.5 at commit `58d7d93`: all three rebuilt and passed, with record
+  20 of 20 and every own check (twenty-fifth run).
+- Release 1.6's LLR buffer path from the counts to `held`, which had
+  missed setup by 0.097 ns after sizing and was then closed by clock
+  buffers that broke `clk_core`'s skew budget: the counts are now formed
+  beside their selects, proved equal to the module before by
+  `scripts/equiv_registers.sh` (it fails on a changed count), and the class
+  is gone from the failing paths at the first global routes. The ECO stage
+  no longer delays register clocks.
+- The fold channel's overflow after the route stage's repair: neighbouring
+  SRAM pins now share a tie cell, and all three global routings of the
+  route stage had no overflow (`runs/route_shared_ties.rst`).
+- The slew miss of the twenty-fourth run: the last ECO round repairs the
+  nets over a limit to four fifths of it; electrical passed (19 of 19) in
+  the twenty-sixth to twenty-eighth runs.
+- Clock buffers that the first ECO rounds put beside registers were left
+  open (twenty-sixth run); every round now opens the incremental routing
+  before its first new cell (twenty-seventh run: routing and lvs pass).
 - Release 1.6's four repairs, each with its scenario written from the
   specification and seen to fail on release 1.5's RTL: `hreset_abandon`
   failed in 3 of 80 write placements and 6 of 40 read placements,
@@ -274,21 +307,24 @@ the twenty-second and twenty-fourth runs for release 1.6).
 - The sync loop's bound of 8 cycles from a symbol's last slot to its
   correction is missed (30 to 34 cycles), as the Status section gives; it
   stands in `signoff/pending`.
-- Release 1.6 is not signed off (the Status section): one net of the fold
-  unit at 2.519 ns of slew against 2.507 ns, `clk_core` skew 0.616 ns
-  against 0.6 ns from the useful-skew buffers of `u_llr_buffer.held[10]`,
-  whose count-to-held path misses setup by 0.097 ns without them, and
-  gatesim's run `drift,track_low_signal` at its second seed, which stands
-  in `signoff/pending`. Its `make signoff` from a clean checkout and
-  `--release` have not been run, and `runs/signoff.csv` still holds
-  release 1.3's record, since the record that the twenty-fourth run wrote
-  in its clone comes from a layout that fails.
-- `track_low_signal` loses lock for some photon draws (1 of 16 seeds of
-  the scenario alone, on release 1.5's RTL too); the cause, the tracking
-  rule's margin or the tracker, is not yet found.
-- The clean-checkout `make signoff SIGNOFF_FLAGS=--release` of releases 1.3
-  to 1.5 at commit `58d7d93` was not run; their last sign-off is the
-  twenty-first run, on a working build.
+- Release 1.6 is not signed off: the twenty-eighth run gives SIGNOFF OPEN,
+  28 passed, with every own check.
+  gatesim's run `drift,track_low_signal` fails at its second seed and
+  stands in `signoff/pending`. With the shared loop off, 2 signal photons
+  a lane a symbol and a threshold of 7, the lanes at +100 and -100 ppm
+  lose their quarter-slot lock for some photon draws (1 of 16 seeds of the
+  scenario alone): in the failing draw all four lanes count early together
+  for about 270 closes, so `d` shows no difference between them and lane 1
+  drifts out of its slot. The RTL's trims agree with the bench's model of
+  the specified rule, and with the loop on the same draw and 11 other
+  seeds keep the lock (a copy of the scenario with `LOOP_CTRL.enable` set,
+  run outside the bench). The specification now gives the threshold rule
+  for the loop on; the scenario asks for more, and it stays until the
+  tracking holds without the loop, which needs a change of the tracking
+  rule itself.
+- Release 1.6's `make signoff` from a clean checkout and `--release` (which
+  allows nothing open) have not been run, and `runs/signoff.csv` still
+  holds release 1.3's record.
 - `LLR_DROPPED` near saturation is not tested: the bench drops 512 words in
   one cycle from counts 0 and 512, and reaching 2^32 - 1 would take about
   8.4 million such drops. A clearing write in exactly the cycle of a 512-word
@@ -309,13 +345,15 @@ the twenty-second and twenty-fourth runs for release 1.6).
   detailed placer's full reach, and the flow's own ECO stage (`flow/eco.tcl`)
   still legalizes by itself during hold repair; the global route estimate
   reads setup about 0.6 to 1 ns worse than the routed extraction.
-- Mutants that survive within the bars (twenty-second and twenty-fourth
+- Mutants that survive within the bars (twenty-seventh and twenty-eighth
   runs): 101 (a deskew compare whose only effect is a delay within the
-  specification's 8-cycle bound), 104 (`hrdata` after a write, which the
-  specification leaves open) and 108 (`bus_wdata` taken again while the
-  last acknowledge is still high, no effect at a port found).
-  `runs/signoff_thirteenth.rst` gives the reasons for the like survivors of
-  earlier runs.
+  specification's 8-cycle bound), 105 (`hrdata` after a write, which the
+  specification leaves open) and 109 (`bus_wdata` taken again while the
+  last acknowledge is still high, no effect at a port found). They are the
+  twenty-fourth run's 101, 104 and 108, the last two numbered one higher
+  after the LLR buffer's change. `runs/signoff_thirteenth.rst` gives the
+  reasons for the like survivors of earlier runs.
+
 ## Test command
 
     make ci
@@ -380,6 +418,10 @@ views.
                       # the release bars)
     make spare-table  # spare cell table of the integration notes, from the layout
     make cell-counts  # cells by unit at FIFO depths 8, 16 and 24
+    scripts/equiv_registers.sh COMMIT MODULE
+                      # a module against its version at COMMIT, where both
+                      # have the same registers (SAT miter of outputs and
+                      # next states; needs the git history, not in CI)
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the
 content of its inputs changes.
