@@ -367,9 +367,9 @@ match nothing in both modes, legal macros, whole supply nets, `signoff run
 layers, every rail's feeds, the spare cells, scan flops) with its bad cases.
 The sign-off items, the four-state check and the flow run side by side, each
 step's time in its result. It prints `N passed, N failed`. `.ci/run` calls
-it. At commit `519ff9b`, from an empty home on 8 cores beside a layout run
-on 7 other cores, it took 12 minutes: the flow 723 s and sign-off's items 420 s beside
-it.
+it. At commit `afdc3c1`, from an empty home on 8 cores of an otherwise idle
+machine, it took 16 minutes: the flow 937 s and sign-off's items 540 s
+beside it.
 
 `make signoff` builds everything from a clean build folder, runs `signoff run
 signoff/carabid_pcr.toml`, then each own check on its own (clock trees, Gray
