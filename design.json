@@ -85,7 +85,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=drift,track_low_signal",
+      "+test=drift,track_low_signal,track_low_signal_loop_off",
       "+test=slip,slip_fast,window_end,enable_close",
       "+test=backpressure",
       "+test=resets,hreset_edge,test_mode,counter_clear_reset",

@@ -190,7 +190,12 @@ specification and the register map with its reset and ECO sections.
      - minor
      - The accumulator keeps the rest above the threshold. The
        specification gives the largest threshold for a given photon count.
-     - ``track_low_signal`` (run with ``drift``)
+     - ``track_low_signal`` (run with ``drift``): with the shared loop on,
+       every lane within a quarter slot of the lanes' mean, words, trims,
+       ``LOOP_PHASE`` and decoded symbols against the model, and lane 0's
+       phases against the model and in its slot's centre quarters; then
+       ``track_low_signal_loop_off``, the same lanes with the loop off,
+       checks words, trims and phases against the model only
    * - R5
      - At ``FIFO_DEPTH`` 8 a lane that stops during a burst for window
        ``m+2`` holds the other lanes for 8 cycles, on top of the pointers'
@@ -198,7 +203,8 @@ specification and the register map with its reset and ECO sections.
      - minor
      - The plan's depth budget now counts a lane's lead over the slowest
        running lane, the stop stall included: a depth ``D`` holds ``D - 7``
-       slots of lead at full rate. The default of 16 keeps every event of
+       slots of lead at full rate while that lane has traffic, and ``D - 8``
+       while it is idle. The default of 16 keeps every event of
        the bench; depths 8 to 14 lose events, which the README lists.
      - ``depth_stop_burst`` (run with ``late``); at depth 8 it loses one
        event a lane

@@ -15,9 +15,8 @@ Release 1.6 is a new layout of the present RTL, whose ``ID`` reads
 version field, and it repairs four faults that releases 1.3 to 1.5 have
 (`Releases`_). Its outline, pins and supply straps are those of the
 earlier releases, but every cell and wire is new, so a part needs every
-mask. It is not yet signed off: its sign-off run, the twenty-fourth, fails
-on the slew of one net and on one testbench run at the netlists (Open
-items, below). Take its views only for trial integration. Where this page
+mask. It is not yet signed off (Open items, below). Take its views only
+for trial integration. Where this page
 gives a figure of release 1.3 to 1.5 (IR drop, clock trees, timing), it
 names the run that made it; release 1.6's own figures are in the README and
 the run records.

@@ -186,8 +186,10 @@ marker interval, and 2 that the read side has freed but the write side sees
 only through the read pointer's synchronizer. Because window ``m+2`` opens
 partially at the close, no event waits for the loop's step. A depth ``D``
 therefore loses no event at full rate while the lead stays within ``D - 7``
-slots, which is 1 slot at depth 8, 9 at 16 and 17 at 24, and proportionally
-longer leads at lower rates. The lead includes what the lanes' offsets leave
+slots while the slowest running lane has traffic (1 at depth 8, 9 at 16 and
+17 at 24), and within ``D - 8`` slots while it is idle (0, 8 and 16),
+because an idle lane's time arrives only with its markers; lower rates allow
+proportionally longer leads. The lead includes what the lanes' offsets leave
 after alignment, a lane whose offset is stepped back, and a lane that holds
 the closes until it is marked stopped.
 

@@ -712,21 +712,37 @@ module carabid_pcr_tb;
     if (start_data) gen_mute = 4'h0;
   endtask
 
-  // Compare every received word with the model
-  task automatic check_words(input string label, input int from_window, input int allowed_mismatches);
+  // Compare every received word with the model. With open_edges set, an
+  // event whose slot a trim step of open timing decides, or that lies within
+  // the trim tolerance of its slot's edges, is allowed, and the words that
+  // it can change (its window's, the one before and the two after) are shown
+  // and counted but not failed; every other word must match.
+  task automatic check_words(input string label, input int from_window, input int allowed_mismatches,
+                             input bit open_edges = 0);
     int n;
     int mismatches;
+    int undecided;
     n = sink.count();
     model.words = lanes.log_words;
+    model.edge_margin = open_edges ? TRIM_TOLERANCE : 0;
     model.compute(n + 4);
+    model.edge_margin = 0;
     if (model.errors > 0) fail($sformatf("%s: model: %s", label, model.first_error));
-    check(model.edge_ambiguous == 0,
-          $sformatf("%s: the slots of %0d events depend on when a trim step takes effect", label, model.edge_ambiguous));
+    if (!open_edges)
+      check(model.edge_ambiguous == 0,
+            $sformatf("%s: the slots of %0d events depend on when a trim step takes effect", label,
+                      model.edge_ambiguous));
     mismatches = 0;
+    undecided = 0;
     for (int w = from_window; w < n; w++) begin
       bit last_expected;
       last_expected = (w % CODEWORD_WORDS) == CODEWORD_WORDS - 1;
-      if (sink.words[w] !== model.expected[w] || sink.lasts[w] != last_expected) begin
+      if (open_edges && model.edge_windows.exists(w) && sink.lasts[w] == last_expected
+          && sink.words[w] !== model.expected[w]) begin
+        undecided++;
+        $display("%s: window %0d word 0x%08h, model 0x%08h, where a trim step of open timing decides a slot", label,
+                 w, sink.words[w], model.expected[w]);
+      end else if (sink.words[w] !== model.expected[w] || sink.lasts[w] != last_expected) begin
         mismatches++;
         if (mismatches <= 3 || mismatches > allowed_mismatches) begin
           string counts;
@@ -743,6 +759,9 @@ module carabid_pcr_tb;
     end
     $display("%s: %0d LLR words compared with the model, %0d differ (%0d allowed)", label, n - from_window,
              mismatches, allowed_mismatches);
+    if (open_edges)
+      $display("%s: %0d events whose slot a trim step of open timing decides, %0d windows beside them or beside slot edges, %0d words differ there",
+               label, model.edge_ambiguous, model.edge_windows.size(), undecided);
   endtask
 
   // LANE_TRACK, read with the closes held, against the model's trims after window n-1.
@@ -2468,9 +2487,10 @@ module carabid_pcr_tb;
   endtask
 
   // Each lane sits within a quarter slot of the mean of the lanes, at its
-  // present trim. The mean's own place against the transmitter is shown:
-  // lane tracking leaves it to the shared loop.
-  task automatic check_alignment(input string label);
+  // present trim (checked with aligned set, shown only otherwise). The
+  // mean's own place against the transmitter is shown: lane tracking leaves
+  // it to the shared loop.
+  task automatic check_alignment(input string label, input bit aligned = 1);
     logic [31:0] track;
     real error [4];
     real mean;
@@ -2485,17 +2505,19 @@ module carabid_pcr_tb;
     end
     for (int i = 0; i < 4; i++) begin
       line = {line, $sformatf("  lane %0d %0.0f", i, error[i] - mean)};
-      check(error[i] - mean >= -64.0 && error[i] - mean <= 64.0,
-            $sformatf("%s: lane %0d lies %0.0f/256 slot from the mean of the lanes", label, i, error[i] - mean));
+      if (aligned)
+        check(error[i] - mean >= -64.0 && error[i] - mean <= 64.0,
+              $sformatf("%s: lane %0d lies %0.0f/256 slot from the mean of the lanes", label, i, error[i] - mean));
     end
     $display("%s: cycle %0d%s, mean %0.0f from the transmitter", label, core_cycles, line, mean);
   endtask
 
-  // Let traffic run, reading the trims and the alignment at every step
-  task automatic follow(input string label, input int cycles, input int step);
+  // Let traffic run, reading the trims and the alignment at every step; the
+  // lanes' lock is checked with aligned set
+  task automatic follow(input string label, input int cycles, input int step, input bit aligned = 1);
     for (int c = 0; c < cycles; c += step) begin
       core_wait(step);
-      check_alignment(label);
+      check_alignment(label, aligned);
     end
   endtask
 
@@ -2868,9 +2890,10 @@ module carabid_pcr_tb;
   endtask
 
   // Phase bins of one lane in fold phase mode against the model: the same
-  // events, spread over the model's phases within the trim tolerance, and
-  // all within a quarter slot of the slot centre
-  task automatic check_phase_bins(input string label, input int lane, input longint from_ps, input longint to_ps);
+  // events, spread over the model's phases within the given tolerance, and,
+  // with centre set, all within a quarter slot of the slot centre
+  task automatic check_phase_bins(input string label, input int lane, input longint from_ps, input longint to_ps,
+                                  input bit centre = 1, input int tolerance = TRIM_TOLERANCE);
     logic [31:0] data;
     int bank [2][256];
     int total;
@@ -2901,21 +2924,38 @@ module carabid_pcr_tb;
              expected_low, expected_high, expected_total);
     check(total == expected_total && total > 0, $sformatf("%s: %0d events in the phase bins, model %0d", label, total,
                                                            expected_total));
-    check(low >= expected_low - TRIM_TOLERANCE && high <= expected_high + TRIM_TOLERANCE,
+    check(low >= expected_low - tolerance && high <= expected_high + tolerance,
           $sformatf("%s: phases %0d to %0d, model %0d to %0d", label, low, high, expected_low, expected_high));
-    check(low >= 64 && high < 192, $sformatf("%s: lane %0d left the centre quarters of its slot", label, lane));
+    if (centre)
+      check(low >= 64 && high < 192, $sformatf("%s: lane %0d left the centre quarters of its slot", label, lane));
   endtask
 
   // Two photons a lane a symbol, lanes at +100, -100, 0 and 0 ppm, then with
-  // lanes 2 and 3 at -100 ppm, so that lane 0 is 150 ppm from the mean
-  task automatic test_track_low_signal();
+  // lanes 2 and 3 at -100 ppm, so that lane 0 is 150 ppm from the mean.
+  // With the shared loop on (the case that the threshold rule is for), every
+  // word, trim and decoded symbol against the model, and lane 0's phases in
+  // the centre quarters of its slot. With the loop off, the words, trims
+  // and phase bins against the model only: lanes that count early or late
+  // together show no difference in d, so no lock is expected there, and a
+  // lane that leaves its slot puts events on slot edges, whose slots the
+  // open timing of a trim step decides; the words beside them are shown.
+  // With the loop on, an early or late count that a trim step of open timing
+  // decides also moves the loop's error, so the model's R[w] may differ from
+  // the design's as its trims may: LOOP_PHASE is compared within the trim
+  // tolerance, and the phases, which take both, within twice that.
+  task automatic test_track_low_signal(input bit loop_on);
     localparam int THRESHOLD = 7;
     logic [31:0] track [4];
+    logic [31:0] loop_phase;
+    int tolerance;
     longint fold_start_ps;
     longint fold_end_ps [2];
     longint phase_start_ps [2];
     real mean_frequency;
+    string label;
     int n;
+    label = loop_on ? "track_low_signal" : "track_low_signal_loop_off";
+    tolerance = loop_on ? 2 * TRIM_TOLERANCE : TRIM_TOLERANCE;
     watchdog_ns = 600000;
     set_lanes(LANE_FAST_PS, LANE_SLOW_PS, 7500.0, 7500.0, 0.8, 2.0, 3.2, 4.4);
     gen_signal = 2;
@@ -2923,14 +2963,14 @@ module carabid_pcr_tb;
     gen_spread = 2;
 
     // The specification's rule for 4 lanes and 2 photons: 1.30 * 3 * 2 = 7.8
-    standard_start(0, 0, THRESHOLD, 0);
+    standard_start(loop_on, 0, THRESHOLD, 0);
     align_absolute();
     track_on(THRESHOLD);
     start_timed(7500.0, 0);
     fold_clear(32'h0000_0010);
     phase_start_ps[0] = now_ps();
     gen_mute = 4'h0;
-    follow("track_low_signal", 15000, 5000);
+    follow(label, 15000, 5000, loop_on);
 
     // Stop folding lane 0 while it is quiet
     gen_mute[0] = 1'b1;
@@ -2938,7 +2978,8 @@ module carabid_pcr_tb;
     reg_write(REG_FOLD_CTRL, 32'h0000_0000);
     fold_end_ps[0] = now_ps();
     gen_mute[0] = 1'b0;
-    check_phase_bins("track_low_signal at +100, -100, 0, 0 ppm", 0, phase_start_ps[0], fold_end_ps[0]);
+    check_phase_bins({label, " at +100, -100, 0, 0 ppm"}, 0, phase_start_ps[0], fold_end_ps[0], loop_on,
+                     tolerance);
 
     // Lanes 2 and 3 at -100 ppm, the transmitter at the lanes' mean rate
     lanes.period_ps[2] = LANE_SLOW_PS;
@@ -2950,7 +2991,7 @@ module carabid_pcr_tb;
     fold_clear(32'h0000_0010);
     phase_start_ps[1] = now_ps();
     gen_mute[0] = 1'b0;
-    follow("track_low_signal", 20000, 5000);
+    follow(label, 20000, 5000, loop_on);
     gen_mute[0] = 1'b1;
     wait_quiet(4'b0001);
     fold_end_ps[1] = now_ps();
@@ -2959,13 +3000,22 @@ module carabid_pcr_tb;
     // Every word and trim against the model
     gen_lanes = 4'h0;
     wait_quiet(4'hF);
-    wait_word(sink.count() + 4, "track_low_signal");
-    hold_closes(n, track, "track_low_signal");
-    check_words("track_low_signal", 0, 0);
-    check_trims("track_low_signal", track, n);
-    check_decoded("track_low_signal", gen_base_j + 2, gen_next - 1, 0);
-    check_phase_bins("track_low_signal at +100, -100, -100, -100 ppm", 0, phase_start_ps[1], fold_end_ps[1]);
-    check_clean("track_low_signal");
+    wait_word(sink.count() + 4, label);
+    hold_closes(n, track, label);
+    check_words(label, 0, 0, !loop_on);
+    check_trims(label, track, n);
+    if (loop_on) begin
+      longint difference;
+      reg_read(REG_LOOP_PHASE, loop_phase);
+      difference = longint'(signed'(16'(loop_phase[15:0] - 16'(model.phase_sum[n - 1]))));
+      $display("%s: LOOP_PHASE P %0d, model %0d", label, signed'(loop_phase[15:0]), model.phase_sum[n - 1]);
+      check(difference >= -TRIM_TOLERANCE && difference <= TRIM_TOLERANCE,
+            $sformatf("%s: LOOP_PHASE P %0d, model %0d", label, signed'(loop_phase[15:0]), model.phase_sum[n - 1]));
+      check_decoded(label, gen_base_j + 2, gen_next - 1, 0);
+    end
+    check_phase_bins({label, " at +100, -100, -100, -100 ppm"}, 0, phase_start_ps[1], fold_end_ps[1], loop_on,
+                     tolerance);
+    check_clean(label);
   endtask
 
   // Lane 3, sending an event in every cycle, stops two edges before its
@@ -4711,7 +4761,7 @@ module carabid_pcr_tb;
   // takes many minutes to compile.
   int active = -1;
   string known [$] = '{"workload", "drift", "slip", "slip_fast", "backpressure", "resets", "reset_min", "hreset_edge", "lane_stop", "fold", "late", "regs", "track_long", "restart", "enable_dead", "track_low_signal", "depth_stop_burst", "window_end", "test_mode", "counter_clear",
-                     "counter_clear_reset", "hreset_abandon", "offset_step", "skip_pending", "enable_close"};
+                     "counter_clear_reset", "hreset_abandon", "offset_step", "skip_pending", "enable_close", "track_low_signal_loop_off"};
 
   initial begin
     wait (active == 0);
@@ -4805,7 +4855,7 @@ module carabid_pcr_tb;
 
   initial begin
     wait (active == 15);
-    test_track_low_signal();
+    test_track_low_signal(1);
     active = -1;
   end
 
@@ -4860,6 +4910,12 @@ module carabid_pcr_tb;
   initial begin
     wait (active == 24);
     test_enable_close();
+    active = -1;
+  end
+
+  initial begin
+    wait (active == 25);
+    test_track_low_signal(0);
     active = -1;
   end
 

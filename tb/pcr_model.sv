@@ -345,6 +345,8 @@ package pcr_model_pkg;
     longint progress_base[];
     longint lane_keys[4][$];
     int edge_ambiguous;
+    int edge_margin;
+    bit edge_windows[longint];
     int track_ambiguous;
     int errors;
     string first_error;
@@ -354,6 +356,7 @@ package pcr_model_pkg;
       dead_slots = 3;
       active_pixels = 256;
       loop_enable = 0;
+      edge_margin = 0;
       kp_shift = 4;
       ki_shift = 8;
       track_enable = 0;
@@ -538,6 +541,7 @@ package pcr_model_pkg;
       trims.delete();
       accumulators.delete();
       edge_ambiguous = 0;
+      edge_windows.delete();
       track_ambiguous = 0;
       for (int i = 0; i < 4; i++) begin
         position[i] = 0;
@@ -585,6 +589,7 @@ package pcr_model_pkg;
             relative = raw - start;
             if (relative < 0) begin
               edge_ambiguous++;
+              for (longint k = w - 1; k <= w + 2; k++) edge_windows[k] = 1;
               relative = 0;
             end
             if (relative >= SYMBOL_RAW) begin
@@ -597,6 +602,12 @@ package pcr_model_pkg;
               quarter = phase / 64;
             end
 
+            // Flag the windows beside an event within edge_margin of its slot's edges,
+            // whose slot a trim that differs by that much would change
+            if (edge_margin > 0 && (phase < edge_margin || phase >= 256 - edge_margin
+                                    || relative >= finish - start - edge_margin))
+              for (longint k = w - 1; k <= w + 2; k++) edge_windows[k] = 1;
+
             // Flag an event whose slot or early-late count a trim step of open timing decides
             sure = trim_close(lane, progress_base[word_index], w, TRACK_LATENCY_MAX);
             possible = trim_close(lane, progress_base[word_index], w, 0);
@@ -605,7 +616,10 @@ package pcr_model_pkg;
               other = raw_base[word_index] + trim_after(lane, c) - start;
               if (other == raw - start) continue;
               if (other < 0 || other >= finish - start || (other < SYMBOL_RAW && int'(other / 256) != slot)
-                  || (other >= SYMBOL_RAW && slot != 19)) edge_ambiguous++;
+                  || (other >= SYMBOL_RAW && slot != 19)) begin
+                edge_ambiguous++;
+                for (longint k = w - 1; k <= w + 2; k++) edge_windows[k] = 1;
+              end
               else if (slot < 16 && ((other % 256) >= 128) != (phase >= 128)) track_ambiguous++;
             end
 

@@ -299,8 +299,8 @@ for release 1.6).
   first `signoff run --release`: the sixteenth run, on release 1.3.
 - FIFO depth: the whole bench at depths 8 to 24. 16 is the smallest depth
   that keeps every event; depths 8 to 14 lose events when a lane leads the
-  slowest running lane by more than `D - 7` slots (`runs/cell_counts.rst`),
-  which the plan now derives. Throughput is the same at every depth.
+  slowest running lane by more than `D - 7` slots, or `D - 8` while that
+  lane is idle (`runs/cell_counts.rst`), which the plan now derives. Throughput is the same at every depth.
 
 ### Open
 
