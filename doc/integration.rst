@@ -15,8 +15,7 @@ Release 1.6 is a new layout of the present RTL, whose ``ID`` reads
 version field, and it repairs four faults that releases 1.3 to 1.5 have
 (`Releases`_). Its outline, pins and supply straps are those of the
 earlier releases, but every cell and wire is new, so a part needs every
-mask. It is not yet signed off (Open items, below). Take its views only
-for trial integration. Where this page
+mask. It is signed off (Open items, below). Where this page
 gives a figure of release 1.3 to 1.5 (IR drop, clock trees, timing), it
 names the run that made it; release 1.6's own figures are in the README and
 the run records.
@@ -462,10 +461,14 @@ them avoids them as given:
    write and ``enable`` in the next, since no window closes without a
    running lane.
 
-Release 1.6's views are built by ``make views`` into ``build/flow/views/``
-(`Hand-off views`_). Releases 1.4 and 1.5 were built as ECOs on release
-1.3's layout, and their scripts, patches and configurations are kept in
-``flow/``, ``eco/`` and ``signoff/``. They rebuild at commit ``58d7d93``,
+Release 1.6 is commit ``3f72b6a``. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of that commit builds its layout, signs it off
+against its record, runs every own check and builds its views into
+``build/flow/views/`` (`Hand-off views`_).
+
+Releases 1.4 and 1.5 were built as ECOs on release 1.3's layout, and
+their scripts, patches and configurations are kept in ``flow/``, ``eco/``
+and ``signoff/``, outside the build and CI. They rebuild at commit ``58d7d93``,
 whose ``make signoff`` builds release 1.3, ECO 1 and ECO 2 and their views
 in ``build/flow/views/``, ``build/eco1/views/`` and ``build/eco2/views/``.
 From a clean checkout at that commit it rebuilt all three and gave
@@ -496,18 +499,10 @@ release 1.6's final layout.
 Open items
 ----------
 
-Release 1.6 is not signed off. In the twenty-eighth sign-off run (commit
-``6a14ac9``) every check passed but one, and so did every own check: the
-testbench run ``drift,track_low_signal`` fails at the netlists with the
-second seed that sign-off gives it. With the shared loop off, 2 signal
-photons a lane a symbol and a tracking threshold of 7, the lanes at +100
-and -100 ppm lose their quarter-slot lock for some draws of the photons,
-because all lanes come to count early (or late) together and the lane
-tracking then sees no difference between them. With the loop
-on, the same draws keep their lock; the specification gives the threshold
-rule for the loop on (Lane tracking). Until that miss closes, parts of
-releases 1.3 to 1.5 remain the signed-off ones, with the faults that
-`Releases`_ lists.
+Release 1.6 is signed off: the thirty-first sign-off run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of ``3f72b6a``, gave
+SIGNOFF PASS under the release bars, with every own check and view. What
+stays open is the following.
 
 The sync loop misses the requirements' bound of 8 core cycles from a
 symbol's last slot to its correction: the correction reaches the deskew

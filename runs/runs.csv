@@ -60,3 +60,6 @@ signoff_twentyfifth,make signoff --release (clean checkout),0.043919,0,0.000355,
 signoff_twentysixth,signoff --record (GDS),0.055327,0,0.030094,0,0,1181700,"release 1.6 second layout at e1878bc (shared SRAM ties, LLR counts beside their selects, ECO without clock delay): SIGNOFF FAIL, 25 passed; 3 clock buffer nets of the first ECO round open (routing, lvs, parasitics), gatesim open on the pending track_low_signal row; electrical, slack, DRC, IR, mutants pass; record not kept"
 signoff_twentyseventh,signoff --record (GDS),0.052496,0,0.030348,0,0,1181800,"4c49d2f: the ECO rounds rerun on the twenty-sixth run's routes with the incremental routing opened first: SIGNOFF FAIL, 27 passed; parasitics: one shared SRAM tie net (net22035) extracted as partial, joined through the next pin's shape (lvs passes); gatesim open on the pending track_low_signal row"
 signoff_twentyeighth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181800,"release 1.6 at 6a14ac9 (last ECO round rerun with one SRAM pin on a tie cell of its own): SIGNOFF OPEN, 28 passed, gatesim open on the pending track_low_signal row; every own check and view passes (clk_core skew 0.532 ns); record not kept"
+signoff_twentyninth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 record: make layout from an empty folder at 7c21d84, signoff --record from a checkout of 218600a (track_low_signal with the shared loop on, track_low_signal_loop_off added, pending row removed): SIGNOFF PASS, 29 passed; gatesim 24 of 24; record written to runs/signoff.csv (3f72b6a)"
+signoff_thirtieth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 from a clean checkout of 218600a, make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS, 29 passed, every own check and view; record equal line for line to the twenty-ninth run's; DEF and netlist the same as its layout"
+signoff_thirtyfirst,signoff --release (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 from a clean checkout of 3f72b6a, make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 30 passed, record 20 of 20, every own check and view in the one run"
