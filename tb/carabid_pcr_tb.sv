@@ -1263,11 +1263,14 @@ module carabid_pcr_tb;
   // Enable rises while the buffer holds a whole unread codeword and part of the next
   task automatic enable_over_partial();
     logic [31:0] dropped;
+    logic [31:0] dropped_after;
     logic [31:0] symbol_count;
+    logic [31:0] running;
     longint first_symbol;
     int since_last;
     int taken;
     int partial;
+    running = rx_ctrl;
 
     // Stop the decoder after the last word of the codeword on the link
     sink.ready_mode = 0;
@@ -1297,15 +1300,34 @@ module carabid_pcr_tb;
     reg_write(REG_RX_CTRL, 32'h0000_0001);
     reg_expect(REG_LLR_DROPPED, 32'hFFFF_FFFF, dropped + 32'(partial), "LLR_DROPPED after enable rose over a partial codeword");
 
-    // The whole codeword is still delivered, ended by llr_last
+    // The buffer now holds the one whole codeword and has room for exactly
+    // one more: with the decoder still held, the lanes run until codeword 0
+    // after the rise is written, then the closes stop again. Words of
+    // codeword 1 find the buffer full and are dropped, one count each.
+    reg_write(REG_RX_CTRL, running);
+    do begin
+      core_wait(20);
+      reg_read(REG_SYMBOL_COUNT, symbol_count);
+    end while (symbol_count < CODEWORD_WORDS);
+    reg_write(REG_RX_CTRL, 32'h0000_0001);
+    core_wait(40);
+    reg_read(REG_SYMBOL_COUNT, symbol_count);
+    reg_read(REG_LLR_DROPPED, dropped_after);
+    $display("backpressure: %0d symbols after the rise, LLR_DROPPED rose by %0d", symbol_count, dropped_after - dropped);
+    check(sink.count() == taken, $sformatf("%0d words taken while the decoder was held", sink.count() - taken));
+    check(dropped_after == dropped + 32'(partial) + (symbol_count - CODEWORD_WORDS),
+          $sformatf("LLR_DROPPED rose by %0d after %0d symbols of the held buffer, expected %0d", dropped_after - dropped,
+                    symbol_count, partial + int'(symbol_count) - CODEWORD_WORDS));
+
+    // The held codeword and codeword 0 are delivered whole, each ended by llr_last
     sink.accept_limit = -1;
-    core_wait(CODEWORD_WORDS + 200);
-    check(sink.count() == taken + CODEWORD_WORDS,
+    core_wait(2 * CODEWORD_WORDS + 200);
+    check(sink.count() == taken + 2 * CODEWORD_WORDS,
           $sformatf("%0d words delivered after enable rose over a whole codeword, expected %0d", sink.count() - taken,
-                    CODEWORD_WORDS));
+                    2 * CODEWORD_WORDS));
     for (int k = taken; k < sink.count(); k++) begin
-      if (sink.lasts[k] != (k == taken + CODEWORD_WORDS - 1)) begin
-        fail($sformatf("word %0d of the held codeword has llr_last %0d", k - taken, sink.lasts[k]));
+      if (sink.lasts[k] != ((k - taken) % CODEWORD_WORDS == CODEWORD_WORDS - 1)) begin
+        fail($sformatf("word %0d after the rise has llr_last %0d", k - taken, sink.lasts[k]));
         break;
       end
     end
