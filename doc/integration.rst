@@ -499,8 +499,8 @@ release 1.6's final layout.
 Open items
 ----------
 
-Release 1.6 is signed off: the thirty-first sign-off run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of ``3f72b6a``, gave
+Release 1.6 is signed off: the thirty-second sign-off run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of ``1f33135``, gave
 SIGNOFF PASS under the release bars, with every own check and view. What
 stays open is the following.
 

@@ -63,3 +63,4 @@ signoff_twentyeighth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181800,"rel
 signoff_twentyninth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 record: make layout from an empty folder at 7c21d84, signoff --record from a checkout of 218600a (track_low_signal with the shared loop on, track_low_signal_loop_off added, pending row removed): SIGNOFF PASS, 29 passed; gatesim 24 of 24; record written to runs/signoff.csv (3f72b6a)"
 signoff_thirtieth,signoff --record (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 from a clean checkout of 218600a, make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS, 29 passed, every own check and view; record equal line for line to the twenty-ninth run's; DEF and netlist the same as its layout"
 signoff_thirtyfirst,signoff --release (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 from a clean checkout of 3f72b6a, make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 30 passed, record 20 of 20, every own check and view in the one run"
+signoff_thirtysecond,signoff --release (GDS),0.052496,0,0.030348,0,0,1181760,"release 1.6 from a clean checkout of 1f33135 (bench: backpressure checks the LLR buffer after a rise of enable), make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 30 passed, record 20 of 20, gatesim 24 of 24, every own check and view; figures and picture the same as the thirty-first run"

@@ -13,8 +13,8 @@ two-port 256x32 SRAMs, in an L-shaped outline whose notch holds the front end.
 
 The picture is the routed layout of release 1.6, drawn by
 `scripts/layout_picture.py` from the final DEF of the thirtieth sign-off
-run (the picture drawn from the twenty-eighth run's layout is the same,
-byte for byte): the fold banks in the southwest, the LLR RAMs in the east
+run (the pictures drawn from the twenty-eighth and thirty-second runs'
+layouts are the same, byte for byte): the fold banks in the southwest, the LLR RAMs in the east
 column and the notch in the northwest.
 
 ## Status
@@ -35,12 +35,15 @@ outcome (`doc/interface.rst`), and the integration notes tell the chip team
 which releases have which faults and how software avoids them
 (`doc/integration.rst`, Releases).
 
-**Release 1.6 is signed off.** `make signoff THREADS=7 CPUS=8-14
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `3f72b6a` built
+**Release 1.6 is signed off.** `make signoff THREADS=7 CPUS=0-6
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `1f33135` built
 the layout from an empty folder, judged it under the release bars against
 release 1.6's record, and ran every own check and view in the same run
-(thirty-first run, `runs/signoff_thirtyfirst.rst`):
+(thirty-second run, `runs/signoff_thirtysecond.rst`):
 `SIGNOFF PASS carabid_pcr: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Its figures, final DEF and netlist are those of the thirty-first run
+(`3f72b6a`, the same design with the bench before its check of the LLR
+buffer after a rise of `enable`).
 DRC, LVS, parasitics, electrical, timing in both modes (setup +0.0525 ns,
 hold +0.030 ns), IR, power (95.73 mW), bench (21 of 21), gatesim (24 of
 24), coverage, mutants and the record (20 of 20 against `runs/signoff.csv`) all pass. So do the own
@@ -77,6 +80,7 @@ listed in `signoff/pending`.
 | twenty-ninth (`218600a`, layout of `7c21d84`) | `make layout` from an empty folder, sign-off with `--record` and the corrected `track_low_signal` | SIGNOFF PASS, 29 passed | none; writes release 1.6's record |
 | thirtieth (`218600a`) | clean checkout, `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF PASS, 29 passed | none; every own check and view passes |
 | thirty-first (`3f72b6a`) | clean checkout, `make signoff SIGNOFF_FLAGS=--release` | SIGNOFF PASS, 30 passed | none; record 20 of 20, every own check and view passes |
+| thirty-second (`1f33135`) | clean checkout, `make signoff SIGNOFF_FLAGS=--release`, bench with the check after a rise of `enable` | SIGNOFF PASS, 30 passed | none; record 20 of 20, gatesim 24 of 24, every own check and view passes |
 
 Releases 1.3 to 1.5 (release 1.3's layout, ECO 1 in free sites, ECO 2 in
 metal) rebuild at commit `58d7d93`. Its `make signoff THREADS=7
@@ -117,7 +121,9 @@ with a record in `runs/`.
 
 Release 1.6 is commit `3f72b6a` (thirty-first run, under the release
 bars); its RTL, flow and constraints are those that the twenty-eighth run
-judged at `6a14ac9`, and its bench and record are newer. Its RTL is release
+judged at `6a14ac9`, and its bench and record are newer. Commit `1f33135`
+changes only the bench and passes the same bars on the same layout
+(thirty-second run). Its RTL is release
 1.5's (release 1.3's `rtl/` with ECO 1's and ECO 2's patches, folded in)
 with the four repairs and the LLR buffer's held count formed beside its
 selects, which `scripts/equiv_registers.sh` proves equal to the module
@@ -173,16 +179,31 @@ commit message and, where a review found it, in `doc/design_review.rst`:
   `scripts/equiv_registers.sh`).
 
 The bench, coverage and mutants pass after them (fifteenth run, and
-the twenty-second, twenty-fourth and twenty-sixth to thirty-first runs
+the twenty-second, twenty-fourth and twenty-sixth to thirty-second runs
 for release 1.6).
 
 ### Closed
 
+- The LLR buffer's count of held words after `RX_CTRL.enable` rises is
+  seen at the ports: after the rise over a whole codeword and part of the
+  next, `backpressure` keeps the decoder held while the lanes write one
+  more codeword, then checks that `LLR_DROPPED` rose by exactly the
+  discarded part plus one count for each later word, and that both
+  codewords arrive whole with `llr_last` at words 511 and 1023. With the
+  rise's update of that count removed from `rtl/llr_buffer.sv`, both
+  checks fail (`LLR_DROPPED` rose by 647 where 137 was due; 514 words
+  arrived where 1,024 were due). At commit `1f33135` the run passes at
+  RTL, also from random initial values with seeds 1 to 7, and sign-off's
+  `bench` (21 of 21), `gatesim` (24 of 24, both netlists), `coverage`
+  (98.762% lines, 97.817% branches) and `mutants` (30 of 30, 17 of 20
+  control) pass (thirty-second run).
 - Release 1.6's sign-off under the release bars: a clean checkout of
   `3f72b6a` gave SIGNOFF PASS (30 passed, record 20 of 20) with `make
   signoff SIGNOFF_FLAGS=--release`, every own check and view in the same
   run (thirty-first run), against the record that the twenty-ninth run
-  wrote with `--record`.
+  wrote with `--record`; a clean checkout of `1f33135`, whose bench checks
+  the LLR buffer after a rise of `enable`, passed the same way on the same
+  layout (thirty-second run).
 - `track_low_signal` runs with the shared loop on and every check it had
   (alignment, words, trims, decoded symbols, lane 0's phases in the centre
   quarters), with `LOOP_PHASE` compared with the model; the phases are
@@ -193,7 +214,7 @@ for release 1.6).
   beside events that a trim step of open timing, or the trim tolerance,
   puts in either of two slots are shown and not failed. Both pass at RTL
   and at both netlists from every start that sign-off gives (twenty-ninth
-  to thirty-first runs), and the pending row is gone.
+  to thirty-second runs), and the pending row is gone.
 - The clean-checkout `make signoff SIGNOFF_FLAGS=--release` of releases
   1.3 to 1.5 at commit `58d7d93`: all three rebuilt and passed, with record
   20 of 20 and every own check (twenty-fifth run).
@@ -335,8 +356,8 @@ for release 1.6).
 
 - Under the release bars sign-off's `drc` did not run the kit's extra rules
   ("this is a release of over 10,000 cells") or a density check, as its
-  notes in the thirty-first run say; the project has no check of its own
-  for either.
+  notes in the thirty-first and thirty-second runs say; the project has
+  no check of its own for either.
 - The sync loop's bound of 8 cycles from a symbol's last slot to its
   correction is missed (30 to 34 cycles), as the Status section gives; it
   stands in `signoff/pending`.
@@ -348,10 +369,14 @@ for release 1.6).
   netlist, seed2). In the same seed's loop-off run lanes 0 and 1 leave
   their quarter slots (about 300/256 slot from the mean), and 5 words
   beside slot edges differ from the model, as that run allows.
-- The bench's runs take 42 s together at RTL, over the 40 s that sign-off
-  aims at for gatesim and mutants (a note of sign-off's `bench`, not a
-  failure): the scenario now runs twice, once with the loop on and once
-  with it off.
+- The bench's runs together take about the 40 s that sign-off aims at
+  for gatesim and mutants (a note of sign-off's `bench` above it, not a
+  failure): 44 s in the thirty-first run at `3f72b6a`, 38.3 s in the
+  thirty-second run at `1f33135` and 37.2 s in CI there (sign-off's
+  `rtl_simulation_s`, no note). `drift`
+  runs `track_low_signal` twice, with the loop on and off, and
+  `backpressure` fills the buffer once more after a rise of `enable`
+  (96,513 core cycles).
 - `LLR_DROPPED` near saturation is not tested: the bench drops 512 words in
   one cycle from counts 0 and 512, and reaching 2^32 - 1 would take about
   8.4 million such drops. A clearing write in exactly the cycle of a 512-word
@@ -372,7 +397,7 @@ for release 1.6).
   detailed placer's full reach, and the flow's own ECO stage (`flow/eco.tcl`)
   still legalizes by itself during hold repair; the global route estimate
   reads setup about 0.6 to 1 ns worse than the routed extraction.
-- Mutants that survive within the bars (twenty-seventh to thirty-first
+- Mutants that survive within the bars (twenty-seventh to thirty-second
   runs): 101 (a deskew compare whose only effect is a delay within the
   specification's 8-cycle bound), 105 (`hrdata` after a write, which the
   specification leaves open) and 109 (`bus_wdata` taken again while the
@@ -394,9 +419,9 @@ match nothing in both modes, legal macros, whole supply nets, `signoff run
 layers, every rail's feeds, the spare cells, scan flops) with its bad cases.
 The sign-off items, the four-state check and the flow run side by side, each
 step's time in its result. It prints `N passed, N failed`. `.ci/run` calls
-it. At commit `3f72b6a`, from an empty home on 8 cores while a layout ran
-on the machine's other 7, it took 16 minutes (4 passed, 0 failed): the
-flow 939 s and sign-off's items 608 s beside it.
+it. At commit `1f33135`, from an empty home on 7 cores while a layout ran
+on the machine's other 7, it took 14 minutes (4 passed, 0 failed): the
+flow 825 s and sign-off's items 597 s beside it.
 
 `make signoff` builds everything from a clean build folder, runs `signoff run
 signoff/carabid_pcr.toml`, then each own check on its own (clock trees, Gray
