@@ -41,7 +41,7 @@ the layout from an empty folder, judged it under the release bars against
 release 1.6's record, and ran every own check and view in the same run
 (thirty-second run, `runs/signoff_thirtysecond.rst`):
 `SIGNOFF PASS carabid_pcr: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-Its figures, final DEF and netlist are those of the thirty-first run
+Its figures and layout picture are those of the thirty-first run
 (`3f72b6a`, the same design with the bench before its check of the LLR
 buffer after a rise of `enable`).
 DRC, LVS, parasitics, electrical, timing in both modes (setup +0.0525 ns,
